@@ -1,0 +1,244 @@
+Microarchitecture
+=================
+
+The units and the signals between them. Names are those of the RTL. All
+unit signals are on ``core_clk`` unless marked fabric. ``port_reset`` and
+``logic_reset`` are the two active-high synchronous resets from
+``crx_reset_sync``; only the port-facing flip-flops take ``port_reset``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Job
+   * - ``crx_ingress``
+     - top
+     - connects the units; no logic of its own
+   * - ``crx_tlp_rx``
+     - ``u_tlp_rx``
+     - input skid buffer, TLP header match, drop and malformed checks
+   * - ``crx_parser``
+     - ``u_parser``
+     - message start chain, two-beat window, header extraction, payload rotator
+   * - ``crx_classifier``
+     - ``u_classifier``
+     - normalization and steering by class
+   * - ``crx_header_queue``
+     - ``u_queue_req``, ``u_queue_snp``, ``u_queue_rsp``
+     - four banks and a head buffer per class
+   * - ``crx_payload_buffer``
+     - ``u_payload``
+     - eight macros, two regions, write and read pointers
+   * - ``crx_hazard_table``
+     - ``u_hazard``
+     - check, release, allocation, retire and free
+   * - ``crx_egress``
+     - ``u_egress``
+     - east register slices, payload buffer, retire input registers
+   * - ``crx_ring_station``
+     - ``u_ring_station_0``, ``u_ring_station_1``
+     - 272-bit ring registers
+   * - ``crx_ahb_regs``
+     - ``u_ahb_regs``
+     - AHB-Lite slave, ``ID``, fabric half of the crossing (fabric)
+   * - ``crx_reg_bridge``
+     - ``u_reg_bridge``
+     - core half of the crossing, configuration registers, read mux
+   * - ``crx_counters``
+     - ``u_counters``
+     - event counters
+   * - ``crx_sram_64x64``
+     - 12, in the header queues
+     - wraps ``fakeregfile_64x64``
+   * - ``crx_sram_128x64``
+     - 8, in the payload buffer
+     - wraps ``fakeregfile_128x64``
+   * - ``crx_sync``
+     - several
+     - two-stage synchronizer
+   * - ``crx_reset_sync``
+     - ``u_core_reset``
+     - core reset synchronizer and the port and logic resets
+
+Unit signals
+------------
+
+TLP ingress to parser
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``rx_valid``, ``rx_ready``
+     - 1, 1
+     - beat handshake; ``rx_ready`` is the parser's
+   * - ``rx_data``
+     - 512
+     - beat as received
+   * - ``rx_qw_valid``
+     - 8
+     - qword lanes that hold message bytes: lanes 2 to 7 at most on a first
+       beat, a prefix of lanes on other beats, none on an aborting beat
+   * - ``rx_first``
+     - 1
+     - first beat of an accepted TLP
+   * - ``rx_last``
+     - 1
+     - last beat of an accepted TLP, also on a beat that aborts it
+
+Parser to classifier
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``msg_valid``
+     - 4
+     - lane ``i`` holds a whole message's header; lanes are filled from 0 in
+       message order
+   * - ``msg_word0``, ``msg_word1``
+     - 4 x 64, 4 x 64
+     - W0 and W1 of lane ``i`` (W1 unused for 8-byte headers)
+   * - ``downstream_ready``
+     - 1
+     - from the queues and payload buffer: every class has room for four
+       headers and every region a free slot; the parser moves only when it is high
+   * - ``ev_msg_discarded``
+     - 1
+     - one message discarded this cycle
+
+Parser to payload buffer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``pld_write``
+     - 1
+     - a payload is whole this cycle; its header is in ``msg_valid`` in the
+       same cycle or later, never earlier
+   * - ``pld_write_region``
+     - 1
+     - 0 for ``WriteBack``, 1 for ``SnpRespData``
+   * - ``pld_write_data``
+     - 512
+     - payload, byte 0 in bits 7:0
+
+Classifier to header queues (one set per class C)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``enq_C_count``
+     - 3
+     - headers enqueued this cycle, 0 to 4
+   * - ``enq_C_header``
+     - 4 x 64
+     - normalized headers, oldest in slot 0
+   * - ``queue_C_room``
+     - 1
+     - the queue can take four more headers next cycle
+
+Header queue to hazard table (one set per class C)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``head_C_valid``
+     - 1
+     - the head buffer holds a header; driven from flip-flops
+   * - ``head_C_header``
+     - 64
+     - the oldest header; driven from flip-flops
+   * - ``head_C_pop``
+     - 1
+     - released this cycle
+
+Hazard table, payload buffer and egress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``release_C_valid``, ``release_C_header``, ``release_C_entry``
+     - 1, 64, 6
+     - header released to class C's egress slice, loaded at the same edge
+   * - ``egress_C_room``
+     - 1
+     - from egress: class C's slice holds at most one header (registered)
+   * - ``pld_read``, ``pld_read_region``, ``pld_read_entry``
+     - 1, 1, 6
+     - read the oldest payload of the region for the given entry
+   * - ``pld_room``
+     - 1
+     - from egress: the payload buffer can take one more read (registered)
+   * - ``pld_out_valid``, ``pld_out_data``, ``pld_out_entry``
+     - 1, 512, 6
+     - payload read data into the egress payload buffer
+   * - ``pld_done``, ``pld_done_entry``
+     - 1, 6
+     - a payload handshake took place at the east pins
+   * - ``retire_valid``, ``retire_entry``
+     - 2, 12
+     - registered copies of ``ce_ret_valid`` and ``ce_ret_entry``
+
+Configuration and events
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From, to
+   * - ``cfg_enable``
+     - 1
+     - bridge to TLP ingress
+   * - ``cfg_vendor_id``, ``cfg_msg_code``
+     - 16, 8
+     - bridge to TLP ingress
+   * - ``cfg_credit_req``, ``cfg_credit_snp``, ``cfg_credit_rsp``
+     - 6 each
+     - bridge to hazard table
+   * - ``status_entries``
+     - 6
+     - hazard table to bridge
+   * - ``ev_tlp_accepted``, ``ev_tlp_dropped``, ``ev_tlp_malformed``
+     - 1 each
+     - TLP ingress to counters
+   * - ``ev_msg_discarded``
+     - 1
+     - parser to counters
+   * - ``ev_msg_req``, ``ev_msg_snp``, ``ev_msg_rsp``
+     - 3 each, 0 to 4
+     - classifier to counters
+   * - ``ev_retire_errors``
+     - 2, 0 to 2
+     - hazard table to counters
+   * - ``ev_hazard_wait``
+     - 1
+     - hazard table to counters

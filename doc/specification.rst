@@ -1,0 +1,448 @@
+QUAMASH-CRX specification
+=========================
+
+QUAMASH-CRX is the CCIX receive ingress of one x16 PCIe link. It takes
+vendor-defined message TLPs from the transaction layer on its west edge,
+unpacks the coherence messages packed in their payload, queues them by
+class, holds back every message whose line address is already in flight,
+and hands headers and payloads to the coherence engine on its east edge.
+It also carries the memory ring's 256-bit data and 16-bit control bus from
+its north edge to its south edge through two pipeline stations.
+
+The block is one flat level, ``crx_ingress``, in ASAP7. The core clock runs
+at 900 MHz. Ports and registers are listed in the interface description,
+and the system-level rules in the integration notes.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``core_clk``
+     - 1.111 ns
+     - 10 ns
+     - everything but the AHB-Lite slave
+   * - ``fab_clk``
+     - 2.0 ns
+     - 10 ns
+     - AHB-Lite slave and the fabric half of the register crossing
+
+The two clocks are asynchronous. Every register in the core domain,
+the SRAM macros and both ring stations are clocked by ``core_clk``.
+In ``shift`` mode ``scan_en`` and ``scan_mode`` are high and both clocks
+shift the eight scan chains.
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan
+flip-flop has an asynchronous one. Register groups that load under a
+valid are written with a load enable, from which synthesis infers an ICG
+cell whose test enable is ``scan_en``.
+
+Data formats
+------------
+
+Byte ``b`` of a 512-bit beat is ``tlp_data[8b+7:8b]``, and byte 0 is the
+first byte of the TLP. Dword lane ``i`` is ``tlp_data[32i+31:32i]`` and is
+qualified by ``tlp_dw_valid[i]``. Qword lane ``q`` is bytes ``8q`` to
+``8q+7``, read as a little-endian 64-bit word ``tlp_data[64q+63:64q]``.
+
+TLP header
+~~~~~~~~~~
+
+A TLP starts at byte 0 of a beat with ``tlp_sop`` high and ends on the beat
+with ``tlp_eop`` high. Its 16-byte header fills qword lanes 0 and 1 of the
+first beat. The fields that the ingress reads are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits of the first beat
+     - Accepted value
+   * - Fmt
+     - ``tlp_data[7:5]``
+     - ``3'b011`` (four-dword header with data)
+   * - Type
+     - ``tlp_data[4:0]``
+     - ``5'b10xxx`` (message, any routing)
+   * - Length, in dwords
+     - ``{tlp_data[17:16], tlp_data[31:24]}``
+     - any, 0 meaning 1024
+   * - Message code
+     - ``tlp_data[63:56]``
+     - the ``MATCH`` register's code, ``8'h7F`` after reset
+   * - Vendor ID
+     - ``{tlp_data[87:80], tlp_data[95:88]}``
+     - the ``MATCH`` register's vendor ID, ``16'h1E2C`` after reset
+
+The TLP's payload starts at byte 16 of its first beat and is a sequence of
+qwords that hold coherence messages. On every beat the valid dwords must be
+contiguous from lane 0, all sixteen must be valid on every beat but the
+last, and all four header dwords must be valid on the first beat.
+
+Coherence messages
+~~~~~~~~~~~~~~~~~~
+
+Each message starts on a qword boundary of the TLP payload. Its first qword
+(``W0``) holds the opcode in bits 3:0, which gives the class, the header
+length and whether a 64-byte payload follows. Messages may be split across
+beats at any qword boundary, but never across TLPs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Message
+     - Class
+     - Header bytes
+     - Payload bytes
+     - Total bytes
+   * - 0x0
+     - padding
+     - none
+     - 8
+     - 0
+     - 8
+   * - 0x1
+     - ``ReadShared``
+     - request
+     - 16
+     - 0
+     - 16
+   * - 0x2
+     - ``ReadUnique``
+     - request
+     - 16
+     - 0
+     - 16
+   * - 0x3
+     - ``WriteBack``
+     - request
+     - 16
+     - 64
+     - 80
+   * - 0x4
+     - ``SnpInvalid``
+     - snoop
+     - 16
+     - 0
+     - 16
+   * - 0x5
+     - ``SnpShared``
+     - snoop
+     - 16
+     - 0
+     - 16
+   * - 0x6
+     - ``Comp``
+     - response
+     - 8
+     - 0
+     - 8
+   * - 0x7
+     - ``SnpResp``
+     - response
+     - 8
+     - 0
+     - 8
+   * - 0x8
+     - ``SnpRespData``
+     - response
+     - 8
+     - 64
+     - 72
+   * - 0x9 to 0xF
+     - reserved
+     - none
+     - unknown
+     - unknown
+     - unknown
+
+An 8-byte header (opcodes 0x6 to 0x8) holds its fields in ``W0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of W0
+     - Field
+   * - 3:0
+     - opcode
+   * - 15:4
+     - transaction ID
+   * - 23:16
+     - source
+   * - 63:24
+     - line address
+
+A 16-byte header (opcodes 0x1 to 0x5) has two qwords, ``W0`` then ``W1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - W0 3:0
+     - opcode
+   * - W0 7:4
+     - attributes, not passed on
+   * - W0 19:8
+     - transaction ID
+   * - W0 27:20
+     - source
+   * - W0 63:28
+     - reserved, not passed on
+   * - W1 45:0
+     - byte address; the line address is W1 45:6
+   * - W1 63:46
+     - attributes, not passed on
+
+A padding qword is skipped and counted nowhere. A reserved opcode makes the
+rest of its TLP unreadable, so the message and everything after it in the
+TLP are discarded and ``MSG_DISCARDED`` counts one.
+
+A payload's byte ``b`` is the ``b``-th byte after its header, and leaves on
+``ce_pld_data[8b+7:8b]``.
+
+Normalized header
+~~~~~~~~~~~~~~~~~
+
+Every message with a class leaves on its class's header channel as one
+64-bit normalized header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:24
+     - line address (40 bits, 64-byte lines)
+   * - 23:16
+     - source
+   * - 15:4
+     - transaction ID
+   * - 3:0
+     - opcode
+
+Pipeline
+--------
+
+Cycles are counted in ``core_clk`` edges from the edge that takes a beat at
+the west pins (edge 0). With empty queues, no hazard and every ready high,
+a message whose last byte is in that beat moves as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Step
+   * - 0
+     - TLP ingress
+     - beat into the input skid buffer
+   * - 1
+     - TLP ingress, parser
+     - TLP header match, per-lane length decode, chain of message starts
+   * - 2
+     - parser
+     - header extraction and payload rotation
+   * - 3
+     - classifier
+     - normalization and steering to the class queues; payload written
+   * - 4
+     - header queue
+     - enqueue into the head buffer through the empty-queue bypass
+   * - 5
+     - hazard table, egress
+     - hazard check, release and entry allocation; east valid rises
+
+That gives an ingress latency of 5 cycles against the limit of 10. The RTL
+may add stations where placement calls for them, up to that limit. The
+testbench measures the figure ``ingress_latency_cycles`` as the number of
+edges from edge 0 to the edge after which the first ``ce_*_valid`` of that
+beat's messages is high.
+
+The parser reads at most four message starts a cycle. A beat with more
+starts (eight 8-byte messages, or six after a TLP header) takes a second
+cycle, and the input skid buffer holds the next beat meanwhile. Padding
+qwords count as starts. A message is enqueued only when it is whole,
+payload included.
+
+The input accepts one beat a cycle while every class queue has room for
+four more headers and every payload region has a free slot. Each class
+queue therefore accepts at least 256 headers, and each payload region 64
+payloads, before it stops the west input. A full class or region stops
+the input for every class, because the input is shared.
+
+Header queues
+-------------
+
+Each class has a queue of four 64-word banks, with entry ``k`` of the queue
+in bank ``k mod 4``, so that up to four headers of one class are written in
+one cycle. One header a cycle is read. A head buffer of at least three
+headers in flip-flops sits in front of the banks, so that one header a cycle
+leaves despite the two-cycle read of a bank, and a header that finds the
+queue empty goes straight into the head buffer. Order within a class is
+arrival order.
+
+Payload buffer
+--------------
+
+The payload buffer holds 128 payloads in eight macros, with qword ``s`` of
+every payload in macro ``s``. Slots 0 to 63 (region 0) hold ``WriteBack``
+payloads and slots 64 to 127 (region 1) hold ``SnpRespData`` payloads. Each
+region is a ring in the order of its class, so a header needs no slot
+number: its payload is the oldest one of its region. A slot is written when
+the payload's last qword has arrived, and is never read in the cycle in
+which it is written. It is free again once its payload has been read into
+the egress buffer.
+
+Hazard table
+------------
+
+The table has ``HAZARD_ENTRIES`` entries in flip-flops (32 in this
+implementation; the allowed range is 24 to 48). Each entry holds a valid
+bit, the class, a 40-bit line address, a retire-pending bit and a
+payload-pending bit.
+
+Release
+~~~~~~~
+
+In each cycle, the head of each class queue is released unless one of these
+holds:
+
+* its line address equals that of a valid entry;
+* its line address equals that of another class's head, and that head comes
+  first in this cycle's priority order;
+* its class holds as many valid entries as its credit limit;
+* its class's east header buffer holds two headers;
+* it carries a payload and the payload channel has no room, or another head
+  that carries a payload comes first in this cycle's priority order;
+* no free entry is left for it after the heads that come first.
+
+The priority order rotates every cycle: request, snoop, response; then
+snoop, response, request; then response, request, snoop; and again. Which
+free entry a released head takes is not specified. Each released head gets
+its entry in the release cycle, so the next cycle's check sees it, and its
+header is loaded into its east buffer at the same edge. A head that waits
+only because of an address match counts once into ``HAZARD_WAITS`` for
+each cycle in which any head so waits.
+
+Order between classes is free, except that two messages with the same line
+address are never outstanding together.
+
+Retire and free
+~~~~~~~~~~~~~~~
+
+An allocated entry sets retire-pending, and payload-pending when its header
+carries a payload. A good retire clears retire-pending. The payload's
+handshake on the east payload channel clears payload-pending. The entry is
+free once both are clear, so a late payload is never joined to the entry's
+next holder.
+
+The engine retires up to two entries a cycle on ``ce_ret_valid`` and
+``ce_ret_entry``. A retire is an error, frees nothing and counts once into
+``RETIRE_ERRORS`` when its index is at or above ``HAZARD_ENTRIES``, when its
+entry is not retire-pending, or when it is lane 1 and repeats lane 0's index
+in the same cycle.
+
+Round trip
+~~~~~~~~~~
+
+The round trip from an entry's allocation to its next allocation is 16
+cycles when the engine answers at once. Of these the block takes three:
+a released header is valid on the east pins from its allocation edge A and
+is taken at edge A+1 when ready is high, and a retire sampled at edge R
+frees its entry at edge R+1, which can be allocated again at edge R+2.
+The engine's share is the remaining 13 cycles, from taking the header at
+A+1 to presenting the retire for edge A+14. At 32 entries the round trip
+bounds the release rate to 32/16 = 2 headers a cycle, and only two entries
+can be retired a cycle, so the sustained release rate is the smaller of
+``HAZARD_ENTRIES``/16 and 2. The goal ``header_rate`` is 97.5% of that,
+1.95 headers a cycle at 32 entries.
+
+Egress
+------
+
+Each header channel has a two-entry register slice whose only input from
+its pin is ready, so that a header on the pins is never lost or taken twice
+when ready falls. ``ce_C_valid`` stays high, with the header and entry
+stable, until ``ce_C_ready`` is high at an edge. The payload channel works
+alike, with a buffer deep enough for the payload reads in flight. Payloads
+leave in the order in which their headers were released, and a payload can
+reach the engine before or after its header, since the channels stall
+independently. The retire inputs are registered before any logic.
+
+Ring stations
+-------------
+
+Each station is a 272-bit register with no reset and no clock gate. A word
+on ``ring_in_data`` and ``ring_in_ctrl`` sampled at edge ``n`` is on
+``ring_out_data`` and ``ring_out_ctrl`` after edge ``n+1``, and is sampled by
+the ring's next register at edge ``n+2``: exactly two cycles pin to pin, in
+every state of the ingress, resets included.
+
+Control
+-------
+
+The AHB-Lite slave runs on ``fab_clk``. The identification register is
+answered in the fabric domain. Every other register lives in the core
+domain and is reached through a four-phase request and acknowledge crossing,
+while the slave inserts wait states. The crossing's address, write data and
+direction registers have no reset and are loaded only when a new crossing
+starts, so that a reset of either side mid-transfer cannot change the
+operation that the other side performs. Reads of counters return the value
+at the moment the core side handles the request.
+
+Disabling (``CTRL.ENABLE`` low) takes effect at the next TLP boundary. A TLP
+whose first beat arrives while the ingress is disabled is accepted, dropped
+whole and counted in ``TLP_DROPPED``, so the link does not back up. A TLP
+already under way when the bit falls is finished normally.
+
+Resets
+------
+
+Core domain
+~~~~~~~~~~~
+
+``core_rst_n`` passes a two-stage synchronizer, which ``scan_mode``
+bypasses. ``core_clk`` must run during reset, and ``core_rst_n`` must stay
+low for at least 16 ``core_clk`` cycles. Let E1 be the first ``core_clk``
+edge that samples ``core_rst_n`` low. The port-facing flip-flops
+(``tlp_ready``, every east valid, ``ce_online``) are reset at edge E3, and
+the rest of the core logic at edge E4. After ``core_rst_n`` rises, let E1 be
+the first edge that samples it high: the core logic runs from edge E4 and
+the port-facing flip-flops from edge E5, so ``tlp_ready`` can first be high
+after edge E5. No beat is therefore taken by logic in reset.
+
+A core reset empties the queues, the payload buffer and the hazard table,
+and sets every core register and counter to its reset value. While the core
+domain is in reset, an AHB access to a core register ends with an ERROR
+response. After reset, beats are dropped without a count until the next
+``tlp_sop``. ``ce_online`` is low from edge E3 and high again after edge E5.
+The engine must drop all entries of this ingress when ``ce_online`` falls,
+because none of them will be retired into a table that has been cleared.
+
+Fabric domain
+~~~~~~~~~~~~~
+
+``fab_rst_n`` is the AHB bus reset, asserted and released synchronously to
+``fab_clk`` by the system. It resets the AHB slave directly: ``ahb_hreadyout``
+is high and ``ahb_hresp`` is OKAY during reset. The core domain runs on with
+its last configuration. A crossing under way when ``fab_rst_n`` falls runs to
+its end on the core side with its own address and data. After the reset the
+slave starts no crossing until the old request and acknowledge have both
+been seen low through the synchronizers; an access to a core register in
+the meantime gets wait states and then completes normally. An access in the
+first cycle after the reset ends is therefore served.
+
+Scan
+----
+
+Full scan in eight chains of about equal length, stitched by location after
+the first global placement. The two clock domains meet in a chain only
+through a lockup latch, and no chain ends on a synchronizer's first stage.
+``scan_en`` has its own buffer tree.
