@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by reading and arithmetic with no flow run, looking for faults that could
+be shown with a concrete case. A second reading of the plan added S1 and
+S2. Each fault is fixed in the specification, and each row names the
+testbench run or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With every input registered, an east ready seen one edge late loses or
+       duplicates a header when ready falls. The AHB slave could not insert
+       a wait state for the transfer just sampled, so a core-register read
+       returned stale data and no two-cycle ERROR could be made.
+     - Each east ready drives only its channel's two-entry register slice.
+       The AHB address-phase decode feeds the ``ahb_hreadyout`` and
+       ``ahb_hresp`` flip-flops.
+     - bench runs ``backpressure`` (random ready on every east channel) and
+       ``registers`` (core-register reads with wait states, ERROR cases)
+   * - R2
+     - high
+     - A write's header waits on ``ce_req_ready`` while its payload waits on
+       ``ce_pld_ready``. Entry 7 is retired and reallocated, and the old
+       payload then leaves tagged 7, joined to the wrong header.
+     - An entry is freed only when both its retire and its payload's
+       handshake are done. The engine joins a payload to its header by
+       entry index, in either order.
+     - bench run ``payload_stall`` with a scoreboard that joins by entry
+   * - R3
+     - medium
+     - With 24 to 31 entries the release rate is at most entries/16, 1.5 to
+       1.94 headers a cycle, below a fixed goal of 1.95.
+     - The header-rate goal is 97.5% of the sustained rate that the entries
+       allow. The implementation keeps 32 entries, where the goal is 1.95.
+     - bench run ``workload``, figure ``header_rate``
+   * - R4
+     - medium
+     - The hazard loop costed at the slow corner (compare, 32-way OR,
+       priority, free-entry select, write-enable fan-out, setup, derate,
+       uncertainty) came to about 1,141 ps against 1,111 ps, and a clock gate
+       on the entries would cost 65 ps more.
+     - Each head's address is written into its candidate free entry every
+       cycle, so only the valid bits wait on the release. The entries have no
+       clock gate, and the table sits next to the head buffers.
+     - placed timing at the slow corner, then sign-off slack
+   * - R5
+     - high
+     - Behind a two-stage synchronizer the core logic entered reset two to
+       three edges after ``core_rst_n`` fell while ``tlp_ready`` stayed high,
+       so a beat was taken at the edge at which its input register reset.
+     - The port-facing flip-flops take the synchronized reset one edge before
+       the core logic and leave it one edge after. Beats are dropped after a
+       reset until the next ``tlp_sop``.
+     - bench run ``core_reset``: reset with ``tlp_valid`` held high in
+       mid-traffic, a beat in the first cycle after release
+   * - R6
+     - high
+     - AHB releases its bus reset synchronously to the fabric clock. Behind a
+       synchronizer the slave was still in reset for the first address phase,
+       which then ended OKAY with no effect.
+     - ``fab_rst_n`` is used directly in the fabric domain and timed there.
+     - bench run ``fabric_reset``: a write and a read in the first fabric
+       cycle after release
+   * - R7
+     - high
+     - A TLP header and fourteen 8-byte messages fill two beats with six and
+       eight starts. A chain of four starts a beat with no hold loses six.
+     - A beat with more than four starts takes a second cycle and holds the
+       input skid buffer.
+     - bench run ``messages``: eight starts in one beat and six after a TLP
+       header
+   * - R8
+     - medium
+     - The engine holds ``ce_pld_ready`` low until a snoop response frees a
+       tracker. Sixty-five writes fill the 64-slot region, the input stalls
+       and the snoop response never arrives.
+     - The engine raises every ready and retires every entry within a bounded
+       time that does not depend on later messages, and the link grants no
+       more than the block holds. Both rules are in the integration notes.
+     - bench run ``payload_full``: 65 writes and a snoop response behind
+       them, engine keeping the rule
+   * - R9
+     - medium
+     - A reset of the engine alone leaves entries that nothing retires, and
+       messages to those lines wait for ever.
+     - The engine's reset also asserts ``core_rst_n`` of the ingress, and
+       ``ce_online`` tells the engine of an ingress reset alone.
+     - bench run ``core_reset``: reset with entries outstanding, then traffic
+       to the same lines
+   * - R10
+     - medium
+     - The 1,576 macro inputs need about 7,900 hold buffers, which the cell
+       estimate left out. The payload channel was 62% full, and buses were
+       planned on M4 over macros that block M4.
+     - The estimate includes the hold buffers. The payload read registers
+       sit in the egress strip and the channel is sized at no more than 60%.
+       Buses cross the macros on M6 and M7.
+     - cell count at first placement, floorplan check, bus plan as-built check
+   * - S1
+     - high
+     - A register write raises its request at fabric edge 0, and
+       ``fab_rst_n`` is sampled low at 2.0 ns. If the crossing's address and
+       data registers were reset, the core side would load the cleared
+       values at 2.52 ns and write zero over the configuration.
+     - The crossing's address, write-data and direction registers have no
+       reset and load only when a crossing starts. After a fabric reset no
+       new crossing starts until the old request and acknowledge have both
+       been seen low.
+     - bench run ``fabric_reset``: fabric reset in the middle of a write at
+       several phases
+   * - S2
+     - medium
+     - Above 32 entries a goal of 97.5% of entries/16 (2.44 at 40 entries)
+       cannot be met, because only two entries retire a cycle.
+     - The sustained rate is the smaller of entries/16 and 2, and the goal
+       is 97.5% of that. At 32 entries it stays 1.95.
+     - bench run ``workload``, figure ``header_rate``
