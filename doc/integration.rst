@@ -39,7 +39,9 @@ The block relies on these rules of the link and the engine:
 * The link's flow control grants each class no more than the block holds:
   256 headers for each class, 64 ``WriteBack`` payloads and 64
   ``SnpRespData`` payloads. A full class or payload region stops the shared
-  west input, and so every class.
+  west input, and so every class. The input already pauses a little before
+  a class or region is full, while the messages in the parser drain, and
+  resumes as the engine takes headers and payloads.
 * The engine takes every header and payload, and retires every entry,
   within a bounded time that does not depend on any later message of this
   ingress. A ready held low until some later message arrives can deadlock

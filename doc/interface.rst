@@ -206,9 +206,12 @@ accepted as follows:
      - the TLP ends at that beat; an incomplete message is discarded and the
        rest of the TLP dropped
      - ``TLP_MALFORMED``, and ``MSG_DISCARDED`` for an incomplete message
-   * - accepted TLP with a first beat that misses ``tlp_eop`` of the previous one
-     - the previous TLP ends there; an incomplete message is discarded
-     - ``TLP_MALFORMED`` for the previous TLP
+   * - a first beat that arrives before ``tlp_eop`` of an accepted TLP
+     - the accepted TLP ends there; an incomplete message is discarded
+     - ``TLP_MALFORMED`` for the earlier TLP, unless it was already counted
+   * - matching first beat with fewer than four valid dwords
+     - no messages
+     - ``TLP_ACCEPTED`` and ``TLP_MALFORMED``
    * - a beat outside any TLP (no ``tlp_sop``), also after a core reset
      - dropped
      - none
@@ -220,6 +223,11 @@ accepted as follows:
      - none
 
 A TLP with a single beat has ``tlp_sop`` and ``tlp_eop`` high together.
+``TLP_ACCEPTED`` counts every TLP whose first beat matches while the
+ingress is enabled, so a malformed TLP counts there and in
+``TLP_MALFORMED``, which counts each TLP at most once. A Length mismatch
+changes only the counter: messages are delivered up to the real end of the
+TLP. Counter events reach the counters one or two cycles after their beat.
 
 East channels
 -------------

@@ -111,8 +111,8 @@ Parser to classifier
      - W0 and W1 of lane ``i`` (W1 unused for 8-byte headers)
    * - ``downstream_ready``
      - 1
-     - from the queues and payload buffer: every class has room for four
-       headers and every region a free slot; the parser moves only when it is high
+     - from the classifier, the AND of every ``queue_C_room`` and
+       ``pld_write_room``; the parser moves only when it is high
    * - ``ev_msg_discarded``
      - 1
      - one message discarded this cycle
@@ -154,7 +154,11 @@ Classifier to header queues (one set per class C)
      - normalized headers, oldest in slot 0
    * - ``queue_C_room``
      - 1
-     - the queue can take four more headers next cycle
+     - the queue has at least twelve free places beyond the headers on
+       ``enq_C``, because three parser cycles of messages can be in flight
+   * - ``pld_write_room``
+     - 1
+     - from the payload buffer: each region has at least two free slots
 
 Header queue to hazard table (one set per class C)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

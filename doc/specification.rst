@@ -265,17 +265,21 @@ testbench measures the figure ``ingress_latency_cycles`` as the number of
 edges from edge 0 to the edge after which the first ``ce_*_valid`` of that
 beat's messages is high.
 
-The parser reads at most four message starts a cycle. A beat with more
-starts (eight 8-byte messages, or six after a TLP header) takes a second
-cycle, and the input skid buffer holds the next beat meanwhile. Padding
-qwords count as starts. A message is enqueued only when it is whole,
+The parser passes at most four whole messages a cycle. A beat in which
+more than four messages become whole (eight 8-byte messages, or six after a
+TLP header and a message carried in from the previous beat) takes a second
+cycle, and the input skid buffer holds the next beat meanwhile. A message
+carried in from the previous beat counts in the beat where it ends, and
+padding qwords do not count. A message is enqueued only when it is whole,
 payload included.
 
-The input accepts one beat a cycle while every class queue has room for
-four more headers and every payload region has a free slot. Each class
-queue therefore accepts at least 256 headers, and each payload region 64
-payloads, before it stops the west input. A full class or region stops
-the input for every class, because the input is shared.
+The parser moves only while every class queue has room for twelve more
+headers and every payload region has two free slots, because up to three
+parser cycles of messages are in flight between that decision and the
+enqueue. A class therefore stops the west input once it holds more than
+its capacity less twelve headers, and a region once it holds 63 payloads.
+A full class or region stops the input for every class, because the input
+is shared.
 
 Header queues
 -------------
