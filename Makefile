@@ -1,0 +1,93 @@
+TOP := crx_ingress
+CONFIG := signoff/$(TOP).toml
+
+design_field = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES := $(call design_field,design["files"])
+BENCH_TOP := $(call design_field,[design["bench"]["top"]])
+BENCH_FILES := $(call design_field,design["bench"]["files"])
+MACRO_MODELS := $(wildcard tb/models/*.sv)
+SDC_FUNC := constraints/$(TOP).func.sdc
+SDC_SHIFT := constraints/$(TOP).shift.sdc
+
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
+STAMP_DIR := build/stamps
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth equiv equiv-placed bench early model place signoff ci clean FORCE
+
+all: synth
+
+# a stamp holds the hashes of its prerequisites and settings, and is rewritten only when they change, so steps follow content, not dates
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } >$@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+include tools/tools.mk
+
+$(STAMP_DIR)/synth.sha256: design.json $(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES) FORCE
+	$(call content_stamp,$(SYNTH_VT) $(SLVT_MAX_PCT))
+
+$(STAMP_DIR)/bench.sha256: design.json $(CONFIG) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(wildcard tests/cases/*) FORCE
+	$(call content_stamp,)
+
+$(STAMP_DIR)/early.sha256: $(CONFIG) signoff/$(TOP).limits.toml $(SDC_FUNC) $(SDC_SHIFT) $(EARLY_INPUT) FORCE
+	$(call content_stamp,$(EARLY_INPUT))
+
+# synthesis and equivalence
+synth: $(SYNTH_NETLIST)
+
+equiv: $(EQ_DIR)/pass
+
+PLACED_NETLIST ?= build/flow/$(TOP).placed.v
+equiv-placed: place
+	$(MAKE) equiv EQ_NAME=placed EQ_NETLIST=$(PLACED_NETLIST) EQ_DROP_PORTS=scan_out EQ_CONSTANTS='{scan_en: 0}'
+
+# sign-off subsets
+bench: build/signoff/bench/pass
+
+build/signoff/bench/pass: $(STAMP_DIR)/bench.sha256
+	signoff run $(CONFIG) --only design,bench --out $(@D)
+	touch $@
+
+early: build/signoff/early/pass
+
+build/signoff/early/pass: $(STAMP_DIR)/early.sha256
+	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(@D)
+	touch $@
+
+# formal model of the protocol
+ifneq ($(wildcard formal/model.mk),)
+include formal/model.mk
+else
+model:
+	@echo "model: formal/model.mk is missing" >&2
+	@exit 1
+endif
+
+# layout
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+place:
+	@echo "place: flow/flow.mk is missing" >&2
+	@exit 1
+endif
+
+# whole sign-off, outside CI
+signoff: $(SYNTH_NETLIST) build/flow/final.def build/flow/final.gds
+	signoff run $(CONFIG)
+
+ci:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci
+	$(MAKE) equiv
+	$(MAKE) equiv-placed
+	$(MAKE) early EARLY_INPUT=build/flow/placed.def
+
+clean:
+	rm -rf $(SYNTH_DIR) $(STAMP_DIR) build/equivalence build/signoff build/sim
+
+FORCE:
