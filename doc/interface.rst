@@ -389,8 +389,13 @@ Counters are 32 bits wide and wrap. A write of any value clears a counter.
 When a clear and events meet in one cycle, the clear wins and the counter
 reads zero.
 
-A core register access takes wait states until the crossing completes:
-two fabric cycles for the address phase and the request's synchronizer,
-two core cycles on the core side, and two fabric cycles for the
-acknowledge, so about five to seven fabric cycles in all. ``ahb_hrdata``
-is valid in the cycle in which ``ahb_hreadyout`` is high.
+Every transfer other than IDLE or BUSY takes at least one wait state, so
+that only the ``ahb_hreadyout`` and ``ahb_hresp`` flip-flops see the
+address-phase decode. ``ID`` answers after one wait state. A core register
+access takes wait states until the crossing completes: five for a single
+access, eight for one that follows another at once, because the previous
+request and acknowledge must first return to zero, and eleven or twelve
+for the first access after a fabric reset. ``ahb_hrdata`` is valid in the
+cycle in which ``ahb_hreadyout`` is high. A credit write is clamped from
+its field [5:0], so a write of 0x40 sets the limit to 1. A write to
+``STATUS`` is ignored with an OKAY response.

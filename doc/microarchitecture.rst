@@ -246,3 +246,36 @@ Configuration and events
    * - ``ev_hazard_wait``
      - 1
      - hazard table to counters
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``reg_request``
+     - 1
+     - fabric to core, four-phase request
+   * - ``reg_address``
+     - 5
+     - register offset bits 6:2, held while the request is high, no reset
+   * - ``reg_write``, ``reg_write_data``
+     - 1, 24
+     - direction and write data, held while the request is high, no reset;
+       no core register uses bits 31:24
+   * - ``reg_ack``
+     - 1
+     - core to fabric, four-phase acknowledge
+   * - ``reg_read_data``
+     - 32
+     - read data, held while the acknowledge is high
+   * - ``core_in_reset``
+     - 1
+     - core to fabric, the core logic's reset, held until the core has seen
+       the request low
+   * - ``counter_values``, ``counter_clear``
+     - 9 x 32, 9
+     - between the bridge and the counters

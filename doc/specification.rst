@@ -438,10 +438,19 @@ Fabric domain
 is high and ``ahb_hresp`` is OKAY during reset. The core domain runs on with
 its last configuration. A crossing under way when ``fab_rst_n`` falls runs to
 its end on the core side with its own address and data. After the reset the
-slave starts no crossing until the old request and acknowledge have both
-been seen low through the synchronizers; an access to a core register in
-the meantime gets wait states and then completes normally. An access in the
-first cycle after the reset ends is therefore served.
+slave starts no crossing for seven fabric cycles, counted from the reset's
+own cycle, during which the acknowledge must be seen low. That drains a
+request caught in the core synchronizer and its acknowledge, which take at
+most five core cycles and the fabric synchronizer, as long as ``core_clk``
+is no slower than ``fab_clk``. An access to a core register in the
+meantime gets wait states and then completes normally, so an access in the
+first cycle after the reset ends is served.
+
+When the core domain is reset during a crossing, the fabric side sees the
+core's internal reset through a synchronizer and ends the transfer with
+ERROR. It keeps reporting the core as in reset until the core side has
+seen the request low, so a request that outlives a core reset is never
+performed.
 
 Scan
 ----
