@@ -32,7 +32,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=formats",
+      "+test=errors",
+      "+test=hazard",
+      "+test=backpressure",
+      "+test=payload",
+      "+test=credits",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fab_reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/crx_model.py",
