@@ -50,7 +50,7 @@
   "model": "model/crx_model.py",
   "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/crx_ingress.func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/crx_ingress.func.sdc"]},
   "goal": {"figure": "header_rate", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,57 @@
+FLOW_DIR ?= build/flow
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC ?= $(SDC_FUNC)
+FLOW_REPORTS := $(FLOW_DIR)/reports
+FLOW_LOGS := $(FLOW_DIR)/logs
+FLOW_STAMPS := $(FLOW_DIR)/stamps
+FLOW_COMMON := flow/settings.tcl flow/load.tcl
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+FLOW_ENV = NETLIST=$(FLOW_NETLIST) FUNC_SDC=$(FLOW_SDC) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_REPORTS)
+
+.PHONY: floorplan macros pins scan pdn stitch place check-floorplan
+
+floorplan: $(FLOW_DIR)/4_pins.odb
+place: $(FLOW_DIR)/placed.def $(FLOW_REPORTS)/placed.png check-floorplan
+
+# stage NAME, its script, the files it reads
+define flow_stage
+$(FLOW_STAMPS)/$(1).sha256: $(2) $(FLOW_COMMON) $(3) FORCE
+	$$(call content_stamp,$(PNR))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_STAMPS)/$(1).sha256
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	@date +%s >$(FLOW_LOGS)/$(1).start
+	$(FLOW_ENV) $(PNR) $(2) >$(FLOW_LOGS)/$(1).log 2>&1 \
+	  || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }
+	@echo "$(1): $$$$(( $$$$(date +%s) - $$$$(cat $(FLOW_LOGS)/$(1).start) )) s" | tee $(FLOW_REPORTS)/$(1).time
+	@grep -h '^FLOW\|^cells\|^core\|^payload\|^chain\|^pins\|^macros\|^scan\|^lockup\|^unconstrained' $(FLOW_LOGS)/$(1).log || true
+endef
+
+$(eval $(call flow_stage,1_floorplan,flow/floorplan.tcl,$(FLOW_NETLIST) $(FLOW_SDC)))
+$(eval $(call flow_stage,2_macros,flow/macros.tcl,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call flow_stage,3_pdn,flow/pdn.tcl,$(FLOW_DIR)/2_macros.odb))
+$(eval $(call flow_stage,4_pins,flow/pins.tcl,$(FLOW_DIR)/3_pdn.odb))
+$(eval $(call flow_stage,5_scan,flow/scan.tcl,$(FLOW_DIR)/4_pins.odb))
+$(eval $(call flow_stage,6_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/5_scan.odb))
+$(eval $(call flow_stage,7_place,flow/place.tcl,$(FLOW_DIR)/6_stitch.odb $(FLOW_SDC)))
+
+macros: $(FLOW_DIR)/2_macros.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+pins: $(FLOW_DIR)/4_pins.odb
+scan: $(FLOW_DIR)/5_scan.odb
+stitch: $(FLOW_DIR)/6_stitch.odb
+
+$(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/7_place.odb
+	@test -s $@
+
+$(FLOW_REPORTS)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl >$(FLOW_LOGS)/picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/picture.log; exit 1; }
+	@test -s $@
+
+check-floorplan: $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl \
+	  --floorplan $(FLOW_REPORTS)/floorplan.txt --chains $(FLOW_DIR)/scan_chains.txt --kit $(FLOW_HOME)/platforms/asap7

@@ -1,0 +1,83 @@
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage 2_macros
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid: rails, M5 and M6 straps, sparse M7, and an M8 and M9 mesh whose
+# M9 straps are the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 10.8
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays between M6 and M7 and between M8 and M9 break the cut
+# spacing rules, so their cut pitch is set.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macro grid: M5 straps across each macro's M4 supply pins
+define_pdn_grid -name macros -macro -cells $macro_masters -grid_over_boundary \
+  -voltage_domains CORE -halo $macro_grid_halo
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# every macro's supply pins must meet M4 to M5 vias of the macro grid
+set open 0
+foreach net_name {VDD VSS} {
+  set net [[block] findNet $net_name]
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "M4"} {
+        lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach inst [macros] {
+    set box [$inst getBBox]
+    set landed 0
+    foreach via $vias {
+      lassign $via x0 y0 x1 y1
+      if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]} {
+        incr landed
+      }
+    }
+    if {$landed == 0} {
+      puts "macro [$inst getName] has no via on its $net_name pins"
+      incr open
+    }
+  }
+}
+if {$open} {
+  fail "$open macro supply pins are not reached by the grid"
+}
+check_supply_pins
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name -floorplanning} message]} {
+    fail "power grid check of $net_name: $message"
+  }
+}
+
+save_stage 3_pdn

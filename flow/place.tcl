@@ -1,0 +1,102 @@
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage 6_stitch
+
+read_constraints $func_sdc
+check_endpoints $reports_dir/place_endpoints.rpt
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global placement from the stitched places
+# Timing-driven weighting is for the hazard loop and the one-cycle paths
+# from the queue banks. Routability-driven inflation is for the rotator,
+# whose wires rather than its cells fill the parser band.
+global_placement -skip_initial_place -timing_driven -routability_driven \
+  -density $place_density
+
+# The partial blockages over the parser and the payload channel only guide
+# global placement. The legalizer takes them as hard, so they are removed
+# before any cell is legalized.
+foreach blockage [[block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# electrical and setup repair at the slow corner
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $timing_setup_margin
+
+detailed_placement
+optimize_mirroring
+check_placement
+check_macros
+
+# supplies of the cells added since the grid was built
+global_connect
+check_supply_pins
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name} message]} {
+    fail "power grid check of $net_name: $message"
+  }
+}
+
+# reports
+estimate_parasitics -placement
+report_design_area > $reports_dir/place_area.rpt
+report_worst_slack -max > $reports_dir/place_wns.rpt
+report_tns > $reports_dir/place_tns.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+  > $reports_dir/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $reports_dir/place_electrical.rpt
+
+set counts {}
+set classes {}
+set slvt 0
+set total 0
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  dict incr counts $master
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} {
+    set class macro
+  } elseif {[string match TAPCELL* $master]} {
+    set class tap
+  } elseif {[string match scan_enable_buffer_* $name]} {
+    set class scan_enable_tree
+  } elseif {[string match scan_lockup_* $name] || [string match scan_out_buffer_* $name]} {
+    set class scan_stitch
+  } elseif {[string match SDF* $master]} {
+    set class scan_flop
+  } elseif {[string match ICG* $master]} {
+    set class clock_gate
+  } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+    set class buffer_inverter
+  } else {
+    set class logic
+  }
+  dict incr classes $class
+  incr total
+  if {[string match *_SL $master]} {
+    incr slvt
+  }
+}
+set file [open $reports_dir/place_cells.rpt w]
+puts $file "cells $total"
+puts $file [format "slvt %d (%.1f%%)" $slvt [expr {100.0 * $slvt / $total}]]
+dict for {class count} $classes {
+  puts $file "class $class $count"
+}
+foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+  puts $file "master $master $count"
+}
+close $file
+puts "cells as placed: $total, slvt $slvt"
+
+save_stage 7_place
+write_db $results_dir/placed.odb
+write_def $results_dir/placed.def
+write_verilog $results_dir/$design.placed.v

@@ -1,0 +1,83 @@
+# design and inputs
+set design            crx_ingress
+set platform_dir      $::env(FLOW_HOME)/platforms/asap7
+foreach {name variable} {netlist NETLIST func_sdc FUNC_SDC results_dir RESULTS_DIR reports_dir REPORTS_DIR} {
+  set $name [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
+}
+
+# libraries, slow corner, lvt first
+set lib_dir           $platform_dir/lib/NLDM
+set lib_files {}
+foreach vt {LVT SLVT} {
+  foreach group {SEQ_${vt}_SS_nldm_220123.lib INVBUF_${vt}_SS_nldm_220122.lib.gz
+                 SIMPLE_${vt}_SS_nldm_211120.lib.gz AO_${vt}_SS_nldm_211120.lib.gz
+                 OA_${vt}_SS_nldm_211120.lib.gz} {
+    lappend lib_files $lib_dir/asap7sc7p5t_[subst $group]
+  }
+}
+set macro_masters     {fakeregfile_64x64 fakeregfile_128x64}
+foreach master $macro_masters {
+  lappend lib_files $lib_dir/$master.lib
+}
+set tech_lef          $platform_dir/lef/asap7_tech_1x_201209.lef
+set lef_files [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+foreach master $macro_masters {
+  lappend lef_files $platform_dir/lef/$master.lef
+}
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQNx1* DHLx* DLLx*}
+
+# scan twins by flop master
+set scan_twins {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3 DFFLQx4 SDFLx4
+}
+set sync_first_stage {(^|\.)stage_1(\[[0-9]+\])?(\$|$)}
+
+# floorplan
+set site              asap7sc7p5t
+set core_utilization  0.46
+set core_aspect       1.5
+set core_margin_x     2.16
+set core_margin_y     3.24
+set tap_master        TAPCELL_ASAP7_75t_L
+set tap_distance      25
+set macro_row_halo    0.54
+
+# macro bands as shares of the core width
+set queue_band        {0.33 0.60}
+set payload_band      {0.75 0.93}
+set parser_band       {0.00 0.33}
+set queue_stacks      {u_queue_req MY u_queue_snp R0 u_queue_rsp MY}
+set payload_slices_per_stack 4
+set channel_max_density 60
+set parser_max_density 55
+set macro_grid_halo   0.27
+
+# ring stations as shares of the core height
+set ring_station_rows {u_ring_station_0 0.85 u_ring_station_1 0.15}
+set ring_station_height 6.48
+set ring_pin_pitch    0.096
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+
+# routing layers
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set top_signal_layer  M7
+set top_supply_layer  M9
+
+# scan
+set scan_chain_count  8
+set scan_port_clock   core_clk
+set scan_lockup_master DLLx1_ASAP7_75t_L
+set scan_buffer_master BUFx6f_ASAP7_75t_L
+set scan_buffer_fanout 32
+
+# placement
+# Cells may gather up to 62% locally, well above the 46% start, so that
+# each unit stays compact; the parser band keeps its own lower cap.
+set place_density     0.62
+set timing_setup_margin 10
