@@ -15,7 +15,7 @@ STAMP_DIR := build/stamps
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv equiv-placed bench early model place signoff ci clean FORCE
+.PHONY: all synth equiv equiv-placed bench early model place signoff ci cases bench-mutants early-placed clean FORCE
 
 all: synth
 
@@ -81,11 +81,28 @@ endif
 signoff: $(SYNTH_NETLIST) build/flow/final.def build/flow/final.gds
 	signoff run $(CONFIG)
 
-ci:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci
-	$(MAKE) equiv
-	$(MAKE) equiv-placed
+# continuous integration: every step runs, and the summary line counts them
+CI_STEPS := cases bench-mutants synth equiv place equiv-placed early-placed
+CI_JOBS ?= 8
+
+cases:
+	python3 model/crx_model.py --selftest
+	python3 model/crx_model.py --check tests/cases
+
+bench-mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci
+
+early-placed: place
 	$(MAKE) early EARLY_INPUT=build/flow/placed.def
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) $(STAMP_DIR) build/equivalence build/signoff build/sim
