@@ -250,8 +250,9 @@ a message whose last byte is in that beat moves as follows.
      - parser
      - header extraction and payload rotation
    * - 3
-     - classifier
-     - normalization and steering to the class queues; payload written
+     - classifier, payload buffer
+     - normalization and steering to the class queues; payload into the
+       buffer's write registers, written to the macros at edge 4
    * - 4
      - header queue
      - enqueue into the head buffer through the empty-queue bypass
@@ -328,12 +329,18 @@ holds:
 * no free entry is left for it after the heads that come first.
 
 The priority order rotates every cycle: request, snoop, response; then
-snoop, response, request; then response, request, snoop; and again. Which
-free entry a released head takes is not specified. Each released head gets
-its entry in the release cycle, so the next cycle's check sees it, and its
-header is loaded into its east buffer at the same edge. A head that waits
-only because of an address match counts once into ``HAZARD_WAITS`` for
-each cycle in which any head so waits.
+snoop, response, request; then response, request, snoop; and again. A head
+comes first when it is valid and earlier in this order, whether or not it
+is released itself, so that no decision waits on another. In particular a
+head with ``k`` valid heads ahead of it is released only when at least
+``k+1`` entries are free. Which free entry a released head takes is not
+specified. Each released head gets its entry in the release cycle, so the
+next cycle's check sees it, and its header is loaded into its east buffer
+at the same edge. ``HAZARD_WAITS`` counts once for each cycle in which some
+head has an address match and no other reason to wait.
+
+A credit write reaches the release logic, and ``STATUS`` follows the table,
+one cycle late.
 
 Order between classes is free, except that two messages with the same line
 address are never outstanding together.
@@ -343,9 +350,9 @@ Retire and free
 
 An allocated entry sets retire-pending, and payload-pending when its header
 carries a payload. A good retire clears retire-pending. The payload's
-handshake on the east payload channel clears payload-pending. The entry is
-free once both are clear, so a late payload is never joined to the entry's
-next holder.
+handshake on the east payload channel clears payload-pending one edge
+after the handshake. The entry is free once both are clear, so a late
+payload is never joined to the entry's next holder.
 
 The engine retires up to two entries a cycle on ``ce_ret_valid`` and
 ``ce_ret_entry``. A retire is an error, frees nothing and counts once into
