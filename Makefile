@@ -77,6 +77,9 @@ place:
 	@exit 1
 endif
 
+# checks of the project's own
+include scripts/checks.mk
+
 # whole sign-off, outside CI
 signoff: $(SYNTH_NETLIST) build/flow/final.def build/flow/final.gds
 	signoff run $(CONFIG)
