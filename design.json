@@ -43,7 +43,8 @@
       "+test=credits",
       "+test=registers",
       "+test=core_reset",
-      "+test=fab_reset"
+      "+test=fab_reset",
+      "+test=long_run"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,7 +35,8 @@ testbench run or flow run that covers it.
      - An entry is freed only when both its retire and its payload's
        handshake are done. The engine joins a payload to its header by
        entry index, in either order.
-     - bench run ``payload_stall`` with a scoreboard that joins by entry
+     - bench run ``payload`` (cases ``payload_late`` and ``payload_early``)
+       with a scoreboard that joins by entry
    * - R3
      - medium
      - With 24 to 31 entries the release rate is at most entries/16, 1.5 to
@@ -69,7 +70,7 @@ testbench run or flow run that covers it.
        synchronizer the slave was still in reset for the first address phase,
        which then ended OKAY with no effect.
      - ``fab_rst_n`` is used directly in the fabric domain and timed there.
-     - bench run ``fabric_reset``: a write and a read in the first fabric
+     - bench run ``fab_reset``: a write and a read in the first fabric
        cycle after release
    * - R7
      - high
@@ -77,7 +78,7 @@ testbench run or flow run that covers it.
        eight starts. A chain of four starts a beat with no hold loses six.
      - A beat with more than four starts takes a second cycle and holds the
        input skid buffer.
-     - bench run ``messages``: eight starts in one beat and six after a TLP
+     - bench run ``formats``: eight starts in one beat and six after a TLP
        header
    * - R8
      - medium
@@ -87,8 +88,8 @@ testbench run or flow run that covers it.
      - The engine raises every ready and retires every entry within a bounded
        time that does not depend on later messages, and the link grants no
        more than the block holds. Both rules are in the integration notes.
-     - bench run ``payload_full``: 65 writes and a snoop response behind
-       them, engine keeping the rule
+     - bench run ``payload`` (case ``write_fill``): 80 writes and a snoop
+       response behind them, engine keeping the rule
    * - R9
      - medium
      - A reset of the engine alone leaves entries that nothing retires, and
@@ -116,7 +117,7 @@ testbench run or flow run that covers it.
        reset and load only when a crossing starts. After a fabric reset no
        new crossing starts until the old request and acknowledge have both
        been seen low.
-     - bench run ``fabric_reset``: fabric reset in the middle of a write at
+     - bench run ``fab_reset``: fabric reset in the middle of a write at
        several phases
    * - S2
      - medium

@@ -429,6 +429,10 @@ the first edge that samples it high: the core logic runs from edge E4 and
 the port-facing flip-flops from edge E5, so ``tlp_ready`` can first be high
 after edge E5. No beat is therefore taken by logic in reset.
 
+With ``scan_mode`` high the synchronizer is bypassed: the core logic and
+the port-facing flip-flops are reset at the first edge that samples
+``core_rst_n`` low and leave reset at the first edge that samples it high.
+
 A core reset empties the queues, the payload buffer and the hazard table,
 and sets every core register and counter to its reset value. While the core
 domain is in reset, an AHB access to a core register ends with an ERROR

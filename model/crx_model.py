@@ -247,9 +247,11 @@ class Stream:
         return Message(opcode, line or 0, **values)
 
     def tlp(self, messages, vendor=0x1E2C, code=0x7F, fmt=0b011, kind=None, length=None, extra_dword=False,
-            gap=0, gaps=None, flags=None, action=None, eop=True, patterns=None, keep=None):
+            gap=0, gaps=None, flags=None, action=None, eop=True, patterns=None, keep=None, cut=None):
         rng = self.rng
         qwords = [word for message in messages for word in message.qwords()]
+        if cut is not None:
+            qwords = qwords[:cut]
         body = b"".join(word.to_bytes(8, "little") for word in qwords)
         if extra_dword:
             body += rng.getrandbits(32).to_bytes(4, "little")
@@ -411,6 +413,19 @@ def case_errors(stream):
     # a message cut short by the end of its TLP, with a matching Length
     stream.tlp([message(0x4), message(0x1)], length=2 * 3, patterns={0: 0x03FF}, keep=1)
 
+    # a 16-byte header cut after W0, at each lane of the last beat
+    for lane in range(2, 18):
+        fillers = [message(rng.choice((0x6, 0x7))) for _ in range(lane - 2)]
+        opcode = (0x1, 0x2, 0x4, 0x5)[lane % 4]
+        stream.tlp(fillers + [message(opcode)], cut=lane - 1, extra_dword=lane % 3 == 0, keep=len(fillers))
+
+    # whole header and a cut payload, ending in the header's beat or a later one
+    for lane in range(2, 18):
+        fillers = [message(rng.choice((0x6, 0x7))) for _ in range(lane - 2)]
+        opcode = 0x3 if lane % 2 else 0x8
+        kept = (2 if opcode == 0x3 else 1) + lane * 5 % 8
+        stream.tlp(fillers + [message(opcode)], cut=lane - 2 + kept, keep=len(fillers))
+
     # bad dword patterns end the TLP at that beat
     stream.tlp([message(0x1), message(0x1), message(0x6), message(0x3), message(0x1), message(0x1)],
                patterns={1: 0x00FF}, keep=3)
@@ -523,6 +538,13 @@ def case_write_fill(stream):
     return {"hazard_waits": HAZARD_WAITS_ZERO, "min_beats_before_stall": beat_reaching(stream.beats, 0, 64)}
 
 
+def case_backlog(stream):
+    for opcodes in ((0x1, 0x2), (0x4, 0x5), (0x6, 0x7)):
+        for _ in range(6):
+            stream.tlp([stream.message(stream.rng.choice(opcodes)) for _ in range(8)])
+    return {"hazard_waits": HAZARD_WAITS_ZERO}
+
+
 def case_credits(stream):
     message = stream.message
     for number in range(12):
@@ -538,6 +560,28 @@ def case_credit_hold(stream):
 def case_credit_lowered(stream):
     stream.tlp([stream.message(0x1) for _ in range(3)])
     stream.tlp([stream.message(0x2) for _ in range(3)])
+    return {"hazard_waits": HAZARD_WAITS_ZERO}
+
+
+def case_table_fill(stream):
+    opcodes = (0x1, 0x4, 0x6, 0x2, 0x5, 0x7, 0x3, 0x8)
+    for number in range(5):
+        stream.tlp([stream.message(opcodes[(number + slot) % 8]) for slot in range(8)])
+    return {"hazard_waits": HAZARD_WAITS_ZERO}
+
+
+def waiting_case(blocker, waiter):
+    def build(stream):
+        line = stream.line()
+        stream.tlp([stream.message(0x6), stream.message(blocker, line=line)])
+        stream.tlp([stream.message(waiter, line=line)], gap=20)
+        return {"hazard_waits": HAZARD_WAITS_SOME}
+    return build
+
+
+def case_responses(stream):
+    for _ in range(8):
+        stream.tlp([stream.message(stream.rng.choice((0x6, 0x7))) for _ in range(62)])
     return {"hazard_waits": HAZARD_WAITS_ZERO}
 
 
@@ -601,9 +645,15 @@ CASES = {
     "payload_late": case_payload_late,
     "payload_early": case_payload_early,
     "write_fill": case_write_fill,
+    "backlog": case_backlog,
     "credits": case_credits,
     "credit_hold": case_credit_hold,
     "credit_lowered": case_credit_lowered,
+    "table_fill": case_table_fill,
+    "wait_request": waiting_case(0x7, 0x2),
+    "wait_snoop": waiting_case(0x1, 0x4),
+    "wait_response": waiting_case(0x5, 0x6),
+    "responses": case_responses,
     "reset_before": case_reset_before,
     "reset_after_body": case_reset_after_body,
     "reset_after_start": case_reset_after_start,

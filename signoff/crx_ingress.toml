@@ -27,3 +27,34 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hwdata", "ahb_htrans"]
+reason = "bursts are served as single transfers, protection is ignored, no register uses write data bits 31:24, and only htrans bit 1 tells a transfer from IDLE or BUSY"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.reg_request", "u_reg_bridge.reg_ack", "u_reg_bridge.core_in_reset"]
+reason = "four-phase request and acknowledge of the register crossing, and the core's reset state seen by the fabric side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.reg_address", "u_ahb_regs.reg_write", "u_ahb_regs.reg_write_data"]
+reason = "held while the request is high and captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.reg_read_data"]
+reason = "held while the acknowledge is high and loaded on the synchronized acknowledge"

@@ -198,6 +198,10 @@ module crx_ingress_tb;
   int payloads_early = 0;
   int payloads_late = 0;
   int beats_taken = 0;
+  int last_beat_cycle = 0;
+  int appear_cycle [3] = '{0, 0, 0};
+  bit gapless [3] = '{1'b0, 1'b0, 1'b0};
+  bit took_last [3] = '{1'b0, 1'b0, 1'b0};
 
   // west source
   bit source_on = 1'b0;
@@ -434,6 +438,7 @@ module crx_ingress_tb;
       round_trip_min = cycle - entry_seen[entry];
     end
     entry_seen[entry] = cycle;
+    appear_cycle[klass] = cycle;
     entry_used[entry] = 1'b1;
     entry_class[entry] = klass;
     entry_line[entry] = header[63:24];
@@ -484,6 +489,8 @@ module crx_ingress_tb;
   // per cycle checks
   function automatic void watch_reset();
     bit quiet;
+    bit bypass;
+    bypass = scan_mode === 1'b1;
     if (core_rst_n !== 1'b1) begin
       reset_edges++;
       release_edges = 0;
@@ -494,6 +501,10 @@ module crx_ingress_tb;
       end
     end
     quiet = reset_edges >= 4 || (release_edges >= 1 && release_edges <= 5);
+    // with the synchronizer bypassed the reset acts at E1, both ways
+    if (bypass) begin
+      quiet = reset_edges >= 2 || release_edges == 1;
+    end
     if (quiet && {tlp_ready, ce_req_valid, ce_snp_valid, ce_rsp_valid, ce_pld_valid, ce_online} !== 6'b0) begin
       fail($sformatf("port active in core reset (edges low %0d, high %0d): ready %b valids %b%b%b%b online %b",
                      reset_edges, release_edges, tlp_ready, ce_req_valid, ce_snp_valid, ce_rsp_valid, ce_pld_valid,
@@ -502,8 +513,11 @@ module crx_ingress_tb;
     if (release_edges == 6 && ce_online !== 1'b1) begin
       fail("ce_online is not high after edge E5 of the core reset release");
     end
+    if (bypass && release_edges == 2 && ce_online !== 1'b1) begin
+      fail("ce_online is not high after edge E1 of a core reset release in scan mode");
+    end
     switch_now = reset_edges == 3 && switch_pending;
-    if (reset_edges == 4) begin
+    if (reset_edges == (bypass ? 2 : 4)) begin
       engine_drop();
       ports_reset = 1'b1;
     end
@@ -524,6 +538,11 @@ module crx_ingress_tb;
   endfunction
 
   function automatic void score_header(input int klass);
+    if (gapless[klass] && took_last[klass] && taken[klass] < expected_count[klass]
+        && class_valid[klass] !== 1'b1) begin
+      fail($sformatf("%s channel idles after a take with headers queued", class_name[klass]));
+    end
+    took_last[klass] = class_valid[klass] === 1'b1 && header_ready[klass];
     if (class_valid[klass] === 1'b1) begin
       if (!live[klass]) begin
         live[klass] = 1'b1;
@@ -621,6 +640,7 @@ module crx_ingress_tb;
   function automatic void beat_taken_now();
     logic [3:0] flags;
     beats_taken++;
+    last_beat_cycle = cycle;
     flags = beat_mem[source_ptr][543:540];
     if (flags & FLAG_PROBE) begin
       if (live[0] || live[1] || live[2] || retire_head != retire_tail) begin
@@ -1003,10 +1023,10 @@ module crx_ingress_tb;
     repeat (16) @(negedge core_clk);
   endtask
 
-  task automatic check_counters(input int status = 0);
+  task automatic check_counters(input int status = 0, input int passes = 1);
     logic [31:0] value;
     for (int number = 0; number < 7; number++) begin
-      expect_read(REG_TLP_ACCEPTED + 12'(4 * number), expect_mem[5 + number]);
+      expect_read(REG_TLP_ACCEPTED + 12'(4 * number), 32'(expect_mem[5 + number] * passes));
     end
     expect_read(REG_RETIRE_ERRORS, retire_errors_expected);
     ahb_read(REG_HAZARD_WAITS, value);
@@ -1047,6 +1067,31 @@ module crx_ingress_tb;
     credit_limit[klass] = value < 1 ? 1 : (value > hazard_entries ? hazard_entries : value);
   endtask
 
+  task automatic wait_beats_taken();
+    int start;
+    start = cycle;
+    while ((source_ptr < beat_count || tlp_valid) && cycle - start <= CASE_TIMEOUT) begin
+      @(negedge core_clk);
+    end
+    if (cycle - start > CASE_TIMEOUT) begin
+      fail($sformatf("case %s: beats %0d of %0d taken", case_name, source_ptr, beat_count));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_class_taken(input int klass);
+    int start;
+    start = cycle;
+    while (taken[klass] < expected_count[klass] && cycle - start <= CASE_TIMEOUT) begin
+      @(negedge core_clk);
+    end
+    if (cycle - start > CASE_TIMEOUT) begin
+      fail($sformatf("case %s: %0d of %0d %s headers taken", case_name, taken[klass], expected_count[klass],
+                     class_name[klass]));
+      finish_run();
+    end
+  endtask
+
   // tests
   task automatic test_workload();
     set_all_ready(READY_ON);
@@ -1080,9 +1125,35 @@ module crx_ingress_tb;
     expect_read(REG_MATCH, 32'h007F_1E2C);
   endtask
 
+  // The head waits from the edge at which its beat would have reached the east side, at most
+  // ten edges after the beat, until the edge before its header shows there.
+  task automatic single_wait(input string name, input int klass);
+    logic [31:0] waits;
+    int span;
+    @(negedge core_clk);
+    retire_hold = 1'b1;
+    start_case(name);
+    wait_beats_taken();
+    repeat (40) @(negedge core_clk);
+    retire_hold = 1'b0;
+    wait_case();
+    ahb_read(REG_HAZARD_WAITS, waits);
+    span = appear_cycle[klass] - last_beat_cycle;
+    if (int'(waits) < span - 11 || int'(waits) > span - 1) begin
+      fail($sformatf("case %s: HAZARD_WAITS is %0d, the %s head could wait %0d to %0d cycles", name, waits,
+                     class_name[klass], span - 11, span - 1));
+    end
+    check_counters();
+  endtask
+
   task automatic test_hazard();
     set_all_ready(READY_RANDOM, 70);
     run_case("hazard");
+
+    set_all_ready(READY_ON);
+    single_wait("wait_request", 0);
+    single_wait("wait_snoop", 1);
+    single_wait("wait_response", 2);
   endtask
 
   task automatic test_backpressure();
@@ -1096,6 +1167,21 @@ module crx_ingress_tb;
     start_case("full_queue");
     hold_then_check_stall(400);
     set_ready(0, READY_RANDOM, 80);
+    wait_case();
+    check_counters();
+
+    // each channel in turn drains a queued backlog with one header a cycle while its ready is high
+    set_all_ready(READY_OFF);
+    set_ready(3, READY_ON);
+    start_case("backlog");
+    wait_beats_taken();
+    repeat (20) @(negedge core_clk);
+    for (int klass = 0; klass < 3; klass++) begin
+      set_ready(klass, READY_RANDOM, 60);
+      gapless[klass] = 1'b1;
+      wait_class_taken(klass);
+      gapless[klass] = 1'b0;
+    end
     wait_case();
     check_counters();
   endtask
@@ -1194,6 +1280,21 @@ module crx_ingress_tb;
     retire_errors_expected = 0;
     ahb_write(REG_RETIRE_ERRORS, 0);
     run_case("credit_hold");
+
+    // with no retires, exactly every entry of the table is given out
+    @(negedge core_clk);
+    retire_hold = 1'b1;
+    start_case("table_fill");
+    wait_beats_taken();
+    repeat (100) @(negedge core_clk);
+    if (appeared[0] + appeared[1] + appeared[2] != hazard_entries) begin
+      fail($sformatf("%0d headers released with no retires, the table has %0d entries",
+                     appeared[0] + appeared[1] + appeared[2], hazard_entries));
+    end
+    expect_read(REG_STATUS, hazard_entries);
+    retire_hold = 1'b0;
+    wait_case();
+    check_counters();
   endtask
 
   task automatic test_registers();
@@ -1339,6 +1440,37 @@ module crx_ingress_tb;
     expect_error(1'b0, REG_TLP_ACCEPTED, HSIZE_WORD);
   endtask
 
+  // A read ends with ERROR or returns the value from before the reset. A write that outlives
+  // the reset must not be performed after it.
+  task automatic reset_meets_access(input int offset);
+    logic [31:0] written;
+    logic [31:0] data;
+    bit write;
+    bit error;
+    int waits;
+    write = offset % 2 != 0;
+    written = {8'h0, 8'(8'h40 + offset), 16'(16'h2100 + 16'(offset))};
+    ahb_write(REG_MATCH, CUSTOM_MATCH);
+    @(negedge core_clk);
+    fork
+      begin
+        repeat (offset > 0 ? offset : 0) @(posedge core_clk);
+        core_reset_pulse(20, "");
+      end
+      begin
+        repeat (offset < 0 ? -offset : 0) @(posedge core_clk);
+        ahb_acquire();
+        ahb_transfer(write, REG_MATCH, written, HSIZE_WORD, data, error, waits);
+        ahb_release();
+      end
+    join
+    if (!write && !error && data !== CUSTOM_MATCH) begin
+      fail($sformatf("read of MATCH across a core reset at offset %0d returns %h", offset, data));
+    end
+    repeat (20) @(posedge core_clk);
+    expect_read(REG_MATCH, 32'h007F_1E2C);
+  endtask
+
   task automatic test_core_reset();
     // inside a TLP body, with valid held through the reset
     set_all_ready(READY_RANDOM, 70);
@@ -1371,6 +1503,39 @@ module crx_ingress_tb;
     retire_hold = 1'b0;
     wait_case();
     check_counters();
+
+    // a reset that meets a core register crossing, from before its address phase to after its end
+    for (int offset = -8; offset <= 12; offset++) begin
+      reset_meets_access(offset);
+    end
+
+    // scan mode bypasses the reset synchronizer
+    ahb_write(REG_MATCH, CUSTOM_MATCH);
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    fork
+      core_reset_pulse(60, "");
+      access_in_core_reset();
+    join
+    repeat (20) @(posedge core_clk);
+    expect_read(REG_MATCH, 32'h007F_1E2C);
+    run_case("credit_hold");
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+  endtask
+
+  task automatic test_long_run();
+    int passes;
+    set_all_ready(READY_ON);
+    start_case("responses");
+    // enough passes to carry the response count past 8192
+    passes = 8192 / int'(expect_mem[3]) + 1;
+    wait_case(UNTIL_TAKEN);
+    for (int pass = 1; pass < passes; pass++) begin
+      start_case("responses");
+      wait_case(pass == passes - 1 ? UNTIL_RETIRED : UNTIL_TAKEN);
+    end
+    check_counters(0, passes);
   endtask
 
   task automatic fabric_reset_rounds();
@@ -1460,6 +1625,7 @@ module crx_ingress_tb;
       "registers": test_registers();
       "core_reset": test_core_reset();
       "fab_reset": test_fab_reset();
+      "long_run": test_long_run();
       default: fail({"unknown test ", test_name});
     endcase
 
