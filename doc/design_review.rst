@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began,
 by reading and arithmetic with no flow run, looking for faults that could
 be shown with a concrete case. A second reading of the plan added S1 and
-S2. Each fault is fixed in the specification, and each row names the
+S2, and the protocol models added P1 and P2, which changed the plan's
+priority rule. Each fault is fixed in the specification, and each row names the
 testbench run or flow run that covers it.
 
 .. list-table::
@@ -126,3 +127,20 @@ testbench run or flow run that covers it.
      - The sustained rate is the smaller of entries/16 and 2, and the goal
        is 97.5% of that. At 32 entries it stays 1.95.
      - bench run ``workload``, figure ``header_rate``
+   * - P1
+     - medium
+     - A priority that rotates every cycle lets the engine time its retires
+       so that a waiting response head is always behind when its line frees.
+       The pipeline model passed one head over five times in a row.
+     - The order is least recently released first: classes released at an
+       edge move behind the others. A waiting head is passed over at most
+       twice, which the pipeline model proves.
+     - protocol models, bench run ``hazard``
+   * - P2
+     - medium
+     - An erroneous retire of a free entry, sampled at the edge that
+       allocates that entry, was seen as retire-pending one cycle later and
+       freed the new holder.
+     - A retire is judged against the table at its sampling edge, so it is
+       counted as an error.
+     - protocol models, bench run ``hazard``

@@ -46,7 +46,8 @@ The block relies on these rules of the link and the engine:
   within a bounded time that does not depend on any later message of this
   ingress. A ready held low until some later message arrives can deadlock
   the link, because that message may be queued behind the stalled one.
-* The engine retires an entry only after it has taken the entry's header.
+* The engine retires each entry exactly once, and only after it has taken
+  the entry's header.
 
 Ring
 ----

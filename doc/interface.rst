@@ -237,7 +237,7 @@ class, headers leave in arrival order. Between classes the order is free,
 except that two messages with the same line address are never outstanding
 together: a message waits while an entry with its line address is valid,
 and of two heads with the same line address in one cycle the one earlier in
-the rotating priority goes first.
+the priority order (least recently released first) goes first.
 
 The payload channel carries each payload of ``WriteBack`` and
 ``SnpRespData`` with the entry of its header, in the order of release of
@@ -247,7 +247,7 @@ The engine must meet these rules, which the block relies on:
 
 * It retires every entry that it receives, and raises each east ready, within
   a bounded time that does not depend on any later message of this ingress.
-* It retires an entry only after taking its header.
+* It retires each entry exactly once, and only after taking its header.
 * It drops all entries of this ingress when ``ce_online`` falls.
 
 Retire errors (index at or above ``HAZARD_ENTRIES``, entry not awaiting a

@@ -1,8 +1,10 @@
 Protocol models
 ===============
 
-The ordering rules of the hazard table are checked in two Murphi models,
-which were written and run before the hazard table's RTL. The message
+The ordering rules of the hazard table are checked in two Murphi models.
+They were written from the specification while the hazard table's RTL was
+being written, not before it, and their findings changed the RTL's priority
+order and its retire check afterwards. The message
 model (``formal/messages.m``) treats each step of a message as one atomic
 event. The pipeline model (``formal/hazard_pipeline.m``) advances one
 ``core_clk`` edge per step and holds every register that the release

@@ -328,10 +328,14 @@ holds:
   that carries a payload comes first in this cycle's priority order;
 * no free entry is left for it after the heads that come first.
 
-The priority order rotates every cycle: request, snoop, response; then
-snoop, response, request; then response, request, snoop; and again. A head
-comes first when it is valid and earlier in this order, whether or not it
-is released itself, so that no decision waits on another. In particular a
+The priority order is least recently released first. After reset it is
+request, snoop, response. The classes released at an edge move behind the
+others and keep their own order among themselves, so a waiting head is
+passed over at most twice. (An order that rotated every cycle regardless
+of releases could be timed by the engine's retires so that one head was
+passed over without bound.) A head comes first when it is valid and
+earlier in this order, whether or not it is released itself, so that no
+decision waits on another. In particular a
 head with ``k`` valid heads ahead of it is released only when at least
 ``k+1`` entries are free. Which free entry a released head takes is not
 specified. Each released head gets its entry in the release cycle, so the
@@ -358,7 +362,13 @@ The engine retires up to two entries a cycle on ``ce_ret_valid`` and
 ``ce_ret_entry``. A retire is an error, frees nothing and counts once into
 ``RETIRE_ERRORS`` when its index is at or above ``HAZARD_ENTRIES``, when its
 entry is not retire-pending, or when it is lane 1 and repeats lane 0's index
-in the same cycle.
+in the same cycle. A retire is judged against the table as it stood at the
+edge that sampled it, so an entry allocated at that same edge is not yet
+retire-pending for it, and the retire is an error. A correct engine never
+retires there, because it cannot have taken the header yet. The engine must
+retire each entry exactly once, after it has taken the entry's header: a
+retire that the engine sends for an entry it has not received frees the
+entry's holder, and the block cannot tell.
 
 Round trip
 ~~~~~~~~~~

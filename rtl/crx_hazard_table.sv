@@ -68,7 +68,6 @@ module crx_hazard_table
   logic        egress_room [CLASSES];
   logic [5:0]  credit [CLASSES];
   logic        at_limit [CLASSES];
-  logic [1:0]  first_class;
 
   assign head_valid[CLASS_REQ]  = head_req_valid;
   assign head_valid[CLASS_SNP]  = head_snp_valid;
@@ -97,32 +96,41 @@ module crx_hazard_table
   assign entry_valid = retire_pending | payload_pending;
   assign entry_free  = ~entry_valid;
 
-  // rotating priority
-  logic [1:0] rank [CLASSES];
+  logic release_head [CLASSES];
+
+  // least recently released first
+  // Classes released at an edge move behind the others and keep their own order.
+  // Rotating the order every cycle let the engine time its retires so that one
+  // head was passed over without bound.
+  logic [2:0] order;
   logic       ahead [CLASSES][CLASSES];
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      rank[c] = 2'(c) - first_class;
-      if (2'(c) < first_class) begin
-        rank[c] = rank[c] + 2'd3;
-      end
+      ahead[c][c] = 1'b0;
     end
 
-    for (int c = 0; c < CLASSES; c++) begin
-      for (int d = 0; d < CLASSES; d++) begin
-        ahead[c][d] = rank[d] < rank[c];
-      end
-    end
+    ahead[CLASS_REQ][CLASS_SNP] = order[0];
+    ahead[CLASS_SNP][CLASS_REQ] = !order[0];
+    ahead[CLASS_REQ][CLASS_RSP] = order[1];
+    ahead[CLASS_RSP][CLASS_REQ] = !order[1];
+    ahead[CLASS_SNP][CLASS_RSP] = order[2];
+    ahead[CLASS_RSP][CLASS_SNP] = !order[2];
   end
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      first_class <= 2'd0;
-    end else if (first_class == 2'd2) begin
-      first_class <= 2'd0;
+      order <= 3'b000;
     end else begin
-      first_class <= first_class + 2'd1;
+      if (release_head[CLASS_REQ] != release_head[CLASS_SNP]) begin
+        order[0] <= release_head[CLASS_REQ];
+      end
+      if (release_head[CLASS_REQ] != release_head[CLASS_RSP]) begin
+        order[1] <= release_head[CLASS_REQ];
+      end
+      if (release_head[CLASS_SNP] != release_head[CLASS_RSP]) begin
+        order[2] <= release_head[CLASS_SNP];
+      end
     end
   end
 
@@ -227,7 +235,6 @@ module crx_hazard_table
   logic address_block [CLASSES];
   logic payload_ahead [CLASSES];
   logic other_block [CLASSES];
-  logic release_head [CLASSES];
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
@@ -287,6 +294,13 @@ module crx_hazard_table
 
   // retire lanes
   logic [5:0]    lane_entry [2];
+  // A retire is judged against the table at the edge that sampled it, so an entry
+  // allocated at that same edge is not yet retire-pending for it.
+  entry_vector_t allocated_last;
+  entry_vector_t retire_allowed;
+
+  assign retire_allowed = retire_pending & ~allocated_last;
+
   entry_vector_t lane_hit [2];
   logic          lane_error [2];
   entry_vector_t retire_hit;
@@ -303,8 +317,8 @@ module crx_hazard_table
     end
 
     // an index at or above HAZARD_ENTRIES hits nothing, so it counts as not pending
-    lane_error[0] = retire_valid[0] & !(|(lane_hit[0] & retire_pending));
-    lane_error[1] = retire_valid[1] & (!(|(lane_hit[1] & retire_pending))
+    lane_error[0] = retire_valid[0] & !(|(lane_hit[0] & retire_allowed));
+    lane_error[1] = retire_valid[1] & (!(|(lane_hit[1] & retire_allowed))
                                       | (retire_valid[0] & lane_entry[1] == lane_entry[0]));
 
     retire_hit = (lane_hit[0] & {N{retire_valid[0] & !lane_error[0]}})
@@ -337,9 +351,11 @@ module crx_hazard_table
     if (logic_reset) begin
       retire_pending  <= '0;
       payload_pending <= '0;
+      allocated_last  <= '0;
     end else begin
       retire_pending  <= retire_kept | allocate;
       payload_pending <= payload_kept | allocate_payload;
+      allocated_last  <= allocate;
     end
   end
 
