@@ -93,7 +93,7 @@ cases:
 	python3 model/crx_model.py --check tests/cases
 
 bench-mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
 
 early-placed: place
 	$(MAKE) early EARLY_INPUT=build/flow/placed.def
