@@ -490,6 +490,71 @@ def case_hazard(stream):
     return {"hazard_waits": HAZARD_WAITS_SOME}
 
 
+def case_early_retire(stream):
+    line = stream.line()
+    stream.tlp([stream.message(0x8, line=line)])
+    stream.tlp([stream.message(0x5, line=line)], gap=2)
+    return {"hazard_waits": HAZARD_WAITS_SOME}
+
+
+def starvation_case(shift):
+    # Both messages of the first TLP end in its second beat, so their heads arrive together.
+    def build(stream):
+        line = stream.line()
+        stream.tlp([stream.message(0x8, line=line), stream.message(0x5, line=line)])
+        stream.tlp([stream.message(0x3)], gap=3 + shift)
+        stream.tlp([stream.message(0x5, line=line)])
+        return {"hazard_waits": HAZARD_WAITS_SOME}
+    return build
+
+
+def case_late_payload_line(stream):
+    line = stream.line()
+    stream.tlp([stream.message(0x8, line=line)])
+    stream.tlp([stream.message(0x5, line=line), stream.message(0x1)], gap=4)
+    return {"hazard_waits": HAZARD_WAITS_SOME}
+
+
+def case_retire_with_payload(stream):
+    line = stream.line()
+    stream.tlp([stream.message(0x8, line=line)])
+    stream.tlp([stream.message(0x4, line=line)], gap=2)
+    return {"hazard_waits": HAZARD_WAITS_SOME}
+
+
+def case_line_pair(stream):
+    line = stream.line()
+    stream.tlp([stream.message(0x6, line=line), stream.message(0x7, line=line)])
+    return {"hazard_waits": HAZARD_WAITS_SOME}
+
+
+def case_slice_order(stream):
+    stream.tlp([stream.message(0x6)])
+    stream.tlp([stream.message(0x7)])
+    return {"hazard_waits": HAZARD_WAITS_ZERO}
+
+
+def case_payload_pair(stream):
+    first, second = stream.line(), stream.line()
+    stream.tlp([stream.message(0x1, line=first), stream.message(0x6, line=second)])
+    stream.tlp([stream.message(0x3, line=first), stream.message(0x8, line=second)], gap=2)
+    return {"hazard_waits": HAZARD_WAITS_SOME}
+
+
+def case_passing(stream):
+    line = stream.line()
+    stream.tlp([stream.message(0x5, line=line)])
+    stream.tlp([stream.message(0x1, line=line), stream.message(0x1)], gap=2)
+    return {"hazard_waits": HAZARD_WAITS_SOME}
+
+
+def case_index_range(stream):
+    line = stream.line()
+    stream.tlp([stream.message(0x2, line=line)])
+    stream.tlp([stream.message(0x4, line=line)], gap=4)
+    return {"hazard_waits": HAZARD_WAITS_SOME}
+
+
 def mixed_traffic(stream, count, pool_size=None, gaps=True):
     rng = stream.rng
     pool = [stream.line() for _ in range(pool_size)] if pool_size else None
@@ -653,6 +718,17 @@ CASES = {
     "wait_request": waiting_case(0x7, 0x2),
     "wait_snoop": waiting_case(0x1, 0x4),
     "wait_response": waiting_case(0x5, 0x6),
+    "early_retire": case_early_retire,
+    "starve_0": starvation_case(0),
+    "starve_1": starvation_case(1),
+    "starve_2": starvation_case(2),
+    "late_payload_line": case_late_payload_line,
+    "retire_with_payload": case_retire_with_payload,
+    "line_pair": case_line_pair,
+    "slice_order": case_slice_order,
+    "payload_pair": case_payload_pair,
+    "passing": case_passing,
+    "index_range": case_index_range,
     "responses": case_responses,
     "reset_before": case_reset_before,
     "reset_after_body": case_reset_after_body,

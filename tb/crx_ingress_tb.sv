@@ -203,6 +203,16 @@ module crx_ingress_tb;
   bit gapless [3] = '{1'b0, 1'b0, 1'b0};
   bit took_last [3] = '{1'b0, 1'b0, 1'b0};
 
+  // edges of every header of the case, as seen at the pins
+  int shown_at [3][MAX_HEADERS];
+  int taken_at [3][MAX_HEADERS];
+  int retired_at [3][MAX_HEADERS];
+  int payload_at [3][MAX_HEADERS];
+  int entry_of [3][MAX_HEADERS];
+  int beat_at [MAX_BEATS];
+  int payload_entries [MAX_PAYLOADS];
+  int payloads_seen = 0;
+
   // west source
   bit source_on = 1'b0;
   int source_ptr = 0;
@@ -218,6 +228,8 @@ module crx_ingress_tb;
   int  ready_mode [4] = '{READY_ON, READY_ON, READY_ON, READY_ON};
   int  ready_percent [4] = '{100, 100, 100, 100};
   bit  retire_hold = 1'b0;
+  int  retire_delay [3] = '{RETIRE_DELAY, RETIRE_DELAY, RETIRE_DELAY};
+  int  ready_from [4] = '{0, 0, 0, 0};
   int  retire_entry [RETIRE_SLOTS];
   int  retire_due [RETIRE_SLOTS];
   int  retire_head = 0;
@@ -226,6 +238,8 @@ module crx_ingress_tb;
   bit  inject_pending = 1'b0;
   logic [1:0]  inject_valid = '0;
   logic [11:0] inject_index = '0;
+  int  inject_edge = 0;
+  int  inject_sent = -1;
   int  retire_errors_expected = 0;
   int  hazard_entries = 32;
   int  credit_limit [3] = '{32, 32, 32};
@@ -239,6 +253,7 @@ module crx_ingress_tb;
   bit          entry_payload_wait [ENTRY_SLOTS];
   int          entry_payload_done [ENTRY_SLOTS];
   int          entry_seen [ENTRY_SLOTS];
+  int          entry_index [ENTRY_SLOTS];
   bit          early_valid [ENTRY_SLOTS];
   logic [511:0] early_data [ENTRY_SLOTS];
   int          early_cycle [ENTRY_SLOTS];
@@ -342,6 +357,19 @@ module crx_ingress_tb;
     stall_run = 0;
     stall_seen = 1'b0;
     stall_beats = 0;
+    payloads_seen = 0;
+    for (int entry = 0; entry < ENTRY_SLOTS; entry++) begin
+      entry_index[entry] = -1;
+    end
+    for (int klass = 0; klass < 3; klass++) begin
+      for (int index = 0; index < expected_count[klass]; index++) begin
+        shown_at[klass][index] = -1;
+        taken_at[klass][index] = -1;
+        retired_at[klass][index] = -1;
+        payload_at[klass][index] = -1;
+        entry_of[klass][index] = -1;
+      end
+    end
   endtask
 
   // entry bookkeeping
@@ -355,7 +383,7 @@ module crx_ingress_tb;
     if (entry_payload_wait[entry]) begin
       return 1'b1;
     end
-    return entry_payload_done[entry] >= 0 && cycle <= entry_payload_done[entry] + 1;
+    return entry_payload_done[entry] >= 0 && cycle <= entry_payload_done[entry] + 2;
   endfunction
 
   function automatic void engine_drop();
@@ -363,6 +391,7 @@ module crx_ingress_tb;
       entry_used[entry] = 1'b0;
       entry_payload_wait[entry] = 1'b0;
       entry_seen[entry] = -1;
+      entry_index[entry] = -1;
       early_valid[entry] = 1'b0;
     end
     retire_head = 0;
@@ -393,6 +422,9 @@ module crx_ingress_tb;
     end
     payload_joined[klass]++;
     payload_joined_total++;
+    if (entry_index[entry] >= 0) begin
+      payload_at[klass][entry_index[entry]] = entry_payload_done[entry];
+    end
   endfunction
 
   function automatic void new_header(input int klass, input logic [63:0] header, input logic [5:0] entry);
@@ -446,32 +478,45 @@ module crx_ingress_tb;
     entry_payload[entry] = payload;
     entry_payload_wait[entry] = payload >= 0;
     entry_payload_done[entry] = -1;
+    entry_index[entry] = -1;
+    if (index < expected_count[klass]) begin
+      entry_index[entry] = index;
+      shown_at[klass][index] = cycle;
+      entry_of[klass][index] = int'(entry);
+    end
     if (early_valid[entry]) begin
       early_valid[entry] = 1'b0;
-      join_payload(int'(entry), early_data[entry]);
       entry_payload_done[entry] = early_cycle[entry];
+      join_payload(int'(entry), early_data[entry]);
       payloads_early++;
     end
   endfunction
 
   function automatic void header_taken(input int klass, input logic [5:0] entry);
+    if (taken[klass] < expected_count[klass]) begin
+      taken_at[klass][taken[klass]] = cycle;
+    end
     taken[klass]++;
     if (window_open) begin
       window_headers++;
     end
     if (int'(entry) < hazard_entries) begin
       retire_entry[retire_tail % RETIRE_SLOTS] = int'(entry);
-      retire_due[retire_tail % RETIRE_SLOTS] = cycle + RETIRE_DELAY;
+      retire_due[retire_tail % RETIRE_SLOTS] = cycle + retire_delay[klass];
       retire_tail++;
     end
   endfunction
 
   function automatic void payload_taken(input logic [5:0] entry, input logic [511:0] data);
+    if (payloads_seen < MAX_PAYLOADS) begin
+      payload_entries[payloads_seen] = int'(entry);
+      payloads_seen++;
+    end
     if (int'(entry) >= hazard_entries) begin
       fail($sformatf("payload carries entry %0d, the table has %0d", entry, hazard_entries));
     end else if (entry_used[entry] && entry_payload_wait[entry]) begin
-      join_payload(int'(entry), data);
       entry_payload_done[entry] = cycle;
+      join_payload(int'(entry), data);
       if (entry_retired[entry] >= 0) begin
         payloads_late++;
       end
@@ -641,6 +686,7 @@ module crx_ingress_tb;
     logic [3:0] flags;
     beats_taken++;
     last_beat_cycle = cycle;
+    beat_at[source_ptr] = cycle;
     flags = beat_mem[source_ptr][543:540];
     if (flags & FLAG_PROBE) begin
       if (live[0] || live[1] || live[2] || retire_head != retire_tail) begin
@@ -730,15 +776,24 @@ module crx_ingress_tb;
     valid = '0;
     index = '0;
     lanes = 0;
+    // delays differ by class, so a later entry can fall due first
     if (!retire_hold) begin
-      while (lanes < 2 && retire_head != retire_tail && retire_due[retire_head % RETIRE_SLOTS] <= cycle + 1) begin
+      for (int slot = retire_head; slot != retire_tail && lanes < 2; slot++) begin
         int entry;
-        entry = retire_entry[retire_head % RETIRE_SLOTS];
+        entry = retire_entry[slot % RETIRE_SLOTS];
+        if (entry >= 0 && retire_due[slot % RETIRE_SLOTS] <= cycle + 1) begin
+          retire_entry[slot % RETIRE_SLOTS] = -1;
+          valid[lanes] = 1'b1;
+          index[6 * lanes +: 6] = 6'(entry);
+          entry_retired[entry] = cycle + 1;
+          if (entry_index[entry] >= 0) begin
+            retired_at[entry_class[entry]][entry_index[entry]] = cycle + 1;
+          end
+          lanes++;
+        end
+      end
+      while (retire_head != retire_tail && retire_entry[retire_head % RETIRE_SLOTS] < 0) begin
         retire_head++;
-        valid[lanes] = 1'b1;
-        index[6 * lanes +: 6] = 6'(entry);
-        entry_retired[entry] = cycle + 1;
-        lanes++;
       end
     end
     if (lanes == 1 && duplicate_pending) begin
@@ -747,18 +802,19 @@ module crx_ingress_tb;
       duplicate_pending = 1'b0;
       retire_errors_expected++;
     end
-    if (lanes == 0 && inject_pending) begin
+    if (lanes == 0 && inject_pending && cycle + 1 >= inject_edge) begin
       valid = inject_valid;
       index = inject_index;
       inject_pending = 1'b0;
+      inject_sent = cycle + 1;
       retire_errors_expected += int'(inject_valid[0]) + int'(inject_valid[1]);
     end
     ce_ret_valid <= valid;
     ce_ret_entry <= index;
     for (int klass = 0; klass < 3; klass++) begin
-      header_ready[klass] <= ready_value(klass);
+      header_ready[klass] <= cycle + 1 >= ready_from[klass] && ready_value(klass);
     end
-    payload_ready <= ready_value(3);
+    payload_ready <= cycle + 1 >= ready_from[3] && ready_value(3);
   endtask
 
   task automatic drive_ring();
@@ -1146,6 +1202,271 @@ module crx_ingress_tb;
     check_counters();
   endtask
 
+  // directed hazard cases
+  int release_latency = -1;
+
+  task automatic fresh_core();
+    core_reset_pulse(20, "");
+    repeat (8) @(posedge core_clk);
+    @(negedge core_clk);
+  endtask
+
+  task automatic wait_beats(input int count);
+    int start;
+    start = cycle;
+    while (beats_taken < count) begin
+      if (cycle - start > CASE_TIMEOUT) begin
+        fail($sformatf("case %s: %0d of %0d beats taken", case_name, beats_taken, count));
+        finish_run();
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_header(input int klass, input int index, input bit until_retired);
+    int start;
+    start = cycle;
+    while ((until_retired ? retired_at[klass][index] : taken_at[klass][index]) < 0) begin
+      if (cycle - start > CASE_TIMEOUT) begin
+        fail($sformatf("case %s: %s header %0d was never %s", case_name, class_name[klass], index,
+                       until_retired ? "retired" : "taken"));
+        finish_run();
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  // edge at which the entry of a header is free again, after its retire and its payload handshake
+  function automatic int freed_at(input int klass, input int index);
+    int last;
+    last = retired_at[klass][index];
+    if (expected_payload[klass][index] >= 0) begin
+      if (payload_at[klass][index] < 0) begin
+        return -1;
+      end
+      if (payload_at[klass][index] > last) begin
+        last = payload_at[klass][index];
+      end
+    end
+    return last < 0 ? -1 : last + 1;
+  endfunction
+
+  // A header on the line of an earlier one is released at the edge after that entry frees, or later,
+  // and is shown at the next edge.
+  function automatic void expect_follows(input int klass, input int index, input int first_klass,
+                                         input int first_index, input bit exact);
+    int freed;
+    int shown;
+    freed = freed_at(first_klass, first_index);
+    shown = shown_at[klass][index];
+    if (freed < 0 || shown < 0) begin
+      fail($sformatf("case %s: %s header %0d or the entry of %s header %0d never completed", case_name,
+                     class_name[klass], index, class_name[first_klass], first_index));
+    end else if (exact ? shown != freed + 2 : shown < freed + 2) begin
+      fail($sformatf("case %s: %s header %0d shown at edge %0d, the entry of %s header %0d frees at edge %0d",
+                     case_name, class_name[klass], index, shown, class_name[first_klass], first_index, freed));
+    end
+  endfunction
+
+  task automatic line_pair();
+    run_case("line_pair");
+    release_latency = shown_at[2][0] - 1 - beat_at[0];
+    expect_follows(2, 1, 2, 0, 1'b1);
+  endtask
+
+  task automatic passing();
+    run_case("passing");
+    if (shown_at[1][0] >= shown_at[0][0]) begin
+      fail("case passing: the request was shown before the snoop that it waits for");
+    end
+    expect_follows(0, 0, 1, 0, 1'b1);
+    if (shown_at[0][1] <= shown_at[0][0]) begin
+      fail("case passing: the second request passed the waiting one");
+    end
+  endtask
+
+  // both responses sit in the slice when ready rises, two edges after the first release
+  task automatic slice_order();
+    int rise;
+    ready_from[2] = 1_000_000;
+    start_case("slice_order");
+    wait_beats(1);
+    rise = beat_at[0] + release_latency + 2;
+    ready_from[2] = rise;
+    gapless[2] = 1'b1;
+    wait_case();
+    gapless[2] = 1'b0;
+    ready_from[2] = 0;
+    if (taken_at[2][0] != rise) begin
+      fail($sformatf("case slice_order: the first response was taken at edge %0d, not when ready rose",
+                     taken_at[2][0]));
+    end
+    if (shown_at[2][1] != taken_at[2][0] + 1) begin
+      fail($sformatf("case slice_order: the second response shown at edge %0d, the first taken at %0d",
+                     shown_at[2][1], taken_at[2][0]));
+    end
+    check_counters();
+  endtask
+
+  // a write-back and a snoop response wait on lines that a two-lane retire frees at one edge
+  task automatic payload_pair();
+    int freed;
+    int first;
+    int second;
+    run_case("payload_pair");
+    freed = freed_at(0, 0);
+    if (retired_at[0][0] != retired_at[2][0]) begin
+      fail("case payload_pair: the blocking entries were not retired at one edge");
+    end
+    first = shown_at[0][1] < shown_at[2][1] ? 0 : 2;
+    second = 2 - first;
+    if (shown_at[0][1] == shown_at[2][1]) begin
+      fail($sformatf("case payload_pair: both payload headers released at edge %0d", shown_at[0][1] - 1));
+    end else if (shown_at[first][1] != freed + 2 || shown_at[second][1] < freed + 2) begin
+      fail($sformatf("case payload_pair: headers shown at edges %0d and %0d, the lines free at %0d",
+                     shown_at[0][1], shown_at[2][1], freed));
+    end
+    if (payloads_seen != 2 || payload_entries[0] != entry_of[first][1] || payload_entries[1] != entry_of[second][1]) begin
+      fail($sformatf("case payload_pair: payloads on entries %0d, %0d, headers released on %0d then %0d",
+                     payload_entries[0], payload_entries[1], entry_of[first][1], entry_of[second][1]));
+    end
+  endtask
+
+  task automatic late_payload_line();
+    ready_from[3] = 1_000_000;
+    retire_delay[2] = 2;
+    start_case("late_payload_line");
+    wait_header(2, 0, 1'b1);
+    repeat (12) @(negedge core_clk);
+    ready_from[3] = 0;
+    wait_case();
+    retire_delay[2] = RETIRE_DELAY;
+    if (payload_at[2][0] <= retired_at[2][0]) begin
+      fail("case late_payload_line: the payload did not leave after the retire");
+    end
+    expect_follows(1, 0, 2, 0, 1'b0);
+    if (shown_at[0][0] < 0 || shown_at[0][0] >= payload_at[2][0]) begin
+      fail("case late_payload_line: the request on another line waited for the payload");
+    end
+    check_counters();
+  endtask
+
+  task automatic retire_with_payload();
+    int edge_both;
+    ready_from[3] = 1_000_000;
+    retire_delay[2] = 6;
+    start_case("retire_with_payload");
+    wait_header(2, 0, 1'b0);
+    edge_both = taken_at[2][0] + 6;
+    ready_from[3] = edge_both;
+    wait_case();
+    retire_delay[2] = RETIRE_DELAY;
+    ready_from[3] = 0;
+    if (retired_at[2][0] != edge_both || payload_at[2][0] != edge_both) begin
+      fail($sformatf("case retire_with_payload: retire at edge %0d and payload at %0d, both planned for %0d",
+                     retired_at[2][0], payload_at[2][0], edge_both));
+    end
+    expect_follows(1, 0, 2, 0, 1'b1);
+    check_counters();
+  endtask
+
+  // an index past the table while its entry k is retire-pending frees nothing
+  task automatic index_range();
+    int entry;
+    @(negedge core_clk);
+    retire_hold = 1'b1;
+    start_case("index_range");
+    wait_header(0, 0, 1'b0);
+    entry = entry_of[0][0];
+    if (entry + hazard_entries > 63) begin
+      fail($sformatf("case index_range: entry %0d plus the table size does not fit the index", entry));
+    end
+    inject_valid = 2'b01;
+    inject_index = {6'd0, 6'(entry + hazard_entries)};
+    inject_pending = 1'b1;
+    repeat (30) @(negedge core_clk);
+    if (shown_at[1][0] >= 0) begin
+      fail("case index_range: the snoop was released on the line of the entry that was still held");
+    end
+    expect_read(REG_RETIRE_ERRORS, 1);
+    expect_read(REG_STATUS, 1);
+    retire_hold = 1'b0;
+    wait_case();
+    check_counters();
+  endtask
+
+  // A retire of entry k sampled at the edge that allocates k is an error. The edge and k come from
+  // a run without that retire, since the specification leaves the choice of entry open.
+  task automatic early_retire();
+    int offset;
+    int entry;
+    int allocated;
+    fresh_core();
+    run_case("early_retire");
+    offset = shown_at[2][0] - 1 - beat_at[1];
+    entry = entry_of[2][0];
+
+    fresh_core();
+    retire_delay[2] = 8;
+    start_case("early_retire");
+    wait_beats(2);
+    allocated = beat_at[1] + offset;
+    inject_valid = 2'b01;
+    inject_index = {6'd0, 6'(entry)};
+    inject_edge = allocated;
+    inject_pending = 1'b1;
+    wait_case();
+    retire_delay[2] = RETIRE_DELAY;
+    inject_edge = 0;
+    if (inject_sent != allocated || shown_at[2][0] - 1 != allocated || entry_of[2][0] != entry) begin
+      fail($sformatf("case early_retire: retire of %0d sampled at edge %0d, entry %0d allocated at %0d",
+                     entry, inject_sent, entry_of[2][0], shown_at[2][0] - 1));
+    end
+    if (payload_at[2][0] >= retired_at[2][0]) begin
+      fail("case early_retire: the payload did not leave ahead of the real retire");
+    end
+    expect_follows(1, 0, 2, 0, 1'b0);
+    check_counters();
+  endtask
+
+  // Snoop S1 and response R share a line and a beat. The entry of S1 frees as write-back Q on
+  // another line reaches its head, and snoop S2 on the line of R arrives one edge later.
+  task automatic starvation(input int shift);
+    string name;
+    int head;
+    int passed;
+    name = $sformatf("starve_%0d", shift);
+    fresh_core();
+    retire_delay[1] = 2 + shift;
+    run_case(name);
+    retire_delay[1] = RETIRE_DELAY;
+    if (beat_at[3] - beat_at[1] != 5 + shift || beat_at[4] - beat_at[1] != 6 + shift) begin
+      fail($sformatf("case %s: beats taken at edges %0d, %0d and %0d", name, beat_at[1], beat_at[3], beat_at[4]));
+    end
+    if (retired_at[1][0] != shown_at[1][0] + 2 + shift) begin
+      fail($sformatf("case %s: the first snoop was retired at edge %0d", name, retired_at[1][0]));
+    end
+    if (!(shown_at[1][0] < shown_at[0][0] && shown_at[0][0] < shown_at[2][0] && shown_at[2][0] < shown_at[1][1])) begin
+      fail($sformatf("case %s: snoop, write-back, response, snoop shown at edges %0d %0d %0d %0d", name,
+                     shown_at[1][0], shown_at[0][0], shown_at[2][0], shown_at[1][1]));
+    end
+    expect_follows(2, 0, 1, 0, 1'b0);
+
+    // the response is at its head from one edge before the first snoop's release
+    head = shown_at[1][0] - 2;
+    passed = 0;
+    for (int klass = 0; klass < 2; klass++) begin
+      for (int index = 0; index < expected_count[klass]; index++) begin
+        if (shown_at[klass][index] >= head + 2 && shown_at[klass][index] <= shown_at[2][0]) begin
+          passed++;
+        end
+      end
+    end
+    if (passed > 2) begin
+      fail($sformatf("case %s: the response was passed over %0d times", name, passed));
+    end
+  endtask
+
   task automatic test_hazard();
     set_all_ready(READY_RANDOM, 70);
     run_case("hazard");
@@ -1154,6 +1475,18 @@ module crx_ingress_tb;
     single_wait("wait_request", 0);
     single_wait("wait_snoop", 1);
     single_wait("wait_response", 2);
+
+    line_pair();
+    passing();
+    slice_order();
+    payload_pair();
+    late_payload_line();
+    retire_with_payload();
+    index_range();
+    early_retire();
+    for (int shift = 0; shift < 3; shift++) begin
+      starvation(shift);
+    end
   endtask
 
   task automatic test_backpressure();
