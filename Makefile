@@ -80,9 +80,13 @@ endif
 # checks of the project's own
 include scripts/checks.mk
 
-# whole sign-off, outside CI
-signoff: $(SYNTH_NETLIST) build/flow/final.def build/flow/final.gds
-	signoff run $(CONFIG)
+# whole sign-off, outside CI: the layout from a clean checkout, the command, then the own checks
+SIGNOFF_JOBS ?= 8
+
+signoff: final
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP); status=$$?; \
+	$(MAKE) --no-print-directory own-checks CHECKS_DEF=build/flow/final.def BENCH_REPORT_DIR=build/signoff/$(TOP) || status=1; \
+	exit $$status
 
 # continuous integration: every step runs, and the summary line counts them
 CI_STEPS := cases bench-mutants synth equiv place equiv-placed early-placed
