@@ -8,9 +8,9 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-FLOW_ENV = NETLIST=$(FLOW_NETLIST) FUNC_SDC=$(FLOW_SDC) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_REPORTS)
+FLOW_ENV = NETLIST=$(FLOW_NETLIST) FUNC_SDC=$(FLOW_SDC) SHIFT_SDC=$(SDC_SHIFT) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_REPORTS)
 
-.PHONY: floorplan macros pins scan pdn stitch place check-floorplan
+.PHONY: floorplan macros pins scan pdn stitch place check-floorplan cts route final
 
 floorplan: $(FLOW_DIR)/4_pins.odb
 place: $(FLOW_DIR)/placed.def $(FLOW_REPORTS)/placed.png check-floorplan
@@ -36,12 +36,17 @@ $(eval $(call flow_stage,4_pins,flow/pins.tcl,$(FLOW_DIR)/3_pdn.odb))
 $(eval $(call flow_stage,5_scan,flow/scan.tcl,$(FLOW_DIR)/4_pins.odb))
 $(eval $(call flow_stage,6_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/5_scan.odb))
 $(eval $(call flow_stage,7_place,flow/place.tcl,$(FLOW_DIR)/6_stitch.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,8_cts,flow/cts.tcl,flow/corners.tcl $(FLOW_DIR)/7_place.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,9_route,flow/route.tcl,flow/corners.tcl $(FLOW_DIR)/8_cts.odb $(FLOW_SDC) $(SDC_SHIFT)))
+$(eval $(call flow_stage,10_finish,flow/finish.tcl,flow/corners.tcl $(FLOW_DIR)/9_route.odb $(FLOW_SDC) $(SDC_SHIFT)))
 
 macros: $(FLOW_DIR)/2_macros.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 pins: $(FLOW_DIR)/4_pins.odb
 scan: $(FLOW_DIR)/5_scan.odb
 stitch: $(FLOW_DIR)/6_stitch.odb
+cts: $(FLOW_DIR)/8_cts.odb
+route: $(FLOW_DIR)/9_route.odb
 
 $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/7_place.odb
 	@test -s $@
@@ -55,3 +60,38 @@ $(FLOW_REPORTS)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 check-floorplan: $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl \
 	  --floorplan $(FLOW_REPORTS)/floorplan.txt --chains $(FLOW_DIR)/scan_chains.txt --kit $(FLOW_HOME)/platforms/asap7
+
+# final views
+.PHONY: gds clock-report
+final: $(FLOW_DIR)/final.gds $(FLOW_REPORTS)/final.png
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb $(FLOW_DIR)/$(TOP).final.v: $(FLOW_DIR)/10_finish.odb
+	@test -s $@
+
+GDS_KIT := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(GDS_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(GDS_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(GDS_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(GDS_KIT)/lef/fakeregfile_64x64.lef $(GDS_KIT)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(GDS_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(GDS_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+PYTHON_EXE ?= python3
+
+# the register files have no layout and stay black boxes
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(GDS_KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeregfile_.*' --out $@ >$(FLOW_LOGS)/gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/gds.log; exit 1; }
+	@tail -n 1 $(FLOW_LOGS)/gds.log
+
+$(FLOW_REPORTS)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl >$(FLOW_LOGS)/final_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/final_picture.log; exit 1; }
+	@test -s $@
+
+# skew and insertion delay; CLOCK_STAGE=8_cts for the tree before routing
+CLOCK_STAGE ?= final
+clock-report:
+	$(FLOW_ENV) CLOCK_STAGE=$(CLOCK_STAGE) $(PNR) flow/clock_report.tcl >$(FLOW_LOGS)/clock_$(CLOCK_STAGE).log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/clock_$(CLOCK_STAGE).log; exit 1; }
+	@cat $(FLOW_REPORTS)/clock_$(CLOCK_STAGE).rpt

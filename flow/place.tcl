@@ -8,6 +8,49 @@ set_wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Logic whose every load sits in the egress fence or is a port east of
+# it joins that fence. Left free, the payload read multiplexers and the
+# output inverters settle west of the payload column, since the fence keeps
+# other cells out, and their wires then cross both macro stacks, where only
+# M6 runs east to west.
+set egress_group [[block] findGroup u_egress]
+set egress_x [[lindex [[$egress_group getRegion] getBoundaries] 0] xMin]
+set joined 0
+foreach pass {1 2} {
+  foreach inst [[block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set loads 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        incr loads
+        if {[[$load getInst] getGroup] ne $egress_group} {
+          incr outside
+        }
+      }
+      foreach port [[$iterm getNet] getBTerms] {
+        incr loads
+        if {[[$port getBBox] xMin] < $egress_x} {
+          incr outside
+        }
+      }
+    }
+    if {$loads > 0 && $outside == 0} {
+      $egress_group addInst $inst
+      incr joined
+    }
+  }
+}
+puts "FLOW cells joined to the egress fence: $joined"
+
 # global placement from the stitched places
 # Timing-driven weighting is for the hazard loop and the one-cycle paths
 # from the queue banks. Routability-driven inflation is for the rotator,

@@ -1,7 +1,7 @@
 # design and inputs
 set design            crx_ingress
 set platform_dir      $::env(FLOW_HOME)/platforms/asap7
-foreach {name variable} {netlist NETLIST func_sdc FUNC_SDC results_dir RESULTS_DIR reports_dir REPORTS_DIR} {
+foreach {name variable} {netlist NETLIST func_sdc FUNC_SDC shift_sdc SHIFT_SDC results_dir RESULTS_DIR reports_dir REPORTS_DIR} {
   set $name [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
 }
 
@@ -81,3 +81,37 @@ set scan_buffer_fanout 32
 # each unit stays compact; the parser band keeps its own lower cap.
 set place_density     0.62
 set timing_setup_margin 10
+
+# corners from the clock tree on, macros typical in both
+set fast_lib_files {}
+foreach lib $lib_files {
+  lappend fast_lib_files [string map {_SS_ _FF_} $lib]
+}
+set flow_threads      8
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_port_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set input_port_buffer BUFx2_ASAP7_75t_L
+set core_clock        core_clk
+set fabric_clock      fab_clk
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_balance_tolerance 15
+set clock_max_skew    30
+set clock_max_sink_slew 60
+set slvt_cells        *_ASAP7_75t_SL
+set timing_hold_margin 10
+set hold_buffer_percent 30
+set hold_delay_cells   HB*xp67_ASAP7_75t_L
+
+# routing
+# Pin access crowds M2 and M3. M6 carries every wire across the macro
+# stacks, where M2 and M4 are blocked. With M6 at full capacity the global
+# route packed the middle of the west stack more densely than the detailed
+# router could realize, so M6 keeps a fifth back and the crossings spread
+# over the stack's height.
+set global_route_adjustments {M2 0.4 M3 0.25 M4 0.15 M5 0.1 M6 0.2 M7 0.1}
+set detailed_route_seconds 3300
+set filler_masters    {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -2,3 +2,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
 synth-trial,none,synthesis,-63,-4858,,,,41252,11024
 synth-1,d5a4193,synthesis,,,,,,41946,
 place-1,d5a4193,global placement,123.5,0,,,,52555,12455
+route-1,none,detailed route,135.5,0,8.2,0,9,62060,13323
