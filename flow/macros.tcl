@@ -45,10 +45,16 @@ proc macros_under {prefix master} {
 }
 
 # The 64x64 macro is 28.0 um tall, off the M4 track pitch, so stacked
-# macros step by the next whole number of tracks and stand 32 nm apart.
+# macros step by whole tracks and keep the 72 nm that wide M4 needs between
+# their obstructions. With 32 nm the router left spacing markers there.
+# The 128x64 macro is on the pitch and abuts.
 proc stack_pitch {master} {
   set height [microns [[[ord::get_db] findMaster $master] getHeight]]
-  return [expr {ceil($height / 0.048 - 1e-6) * 0.048}]
+  set tracks [expr {$height / 0.048}]
+  if {abs($tracks - round($tracks)) < 1e-6} {
+    return $height
+  }
+  return [expr {ceil(($height + 0.072) / 0.048 - 1e-6) * 0.048}]
 }
 
 proc place_stack {insts x y orient} {
