@@ -86,6 +86,8 @@ SIGNOFF_JOBS ?= 8
 signoff: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP); status=$$?; \
 	$(MAKE) --no-print-directory own-checks CHECKS_DEF=build/flow/final.def BENCH_REPORT_DIR=build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
 	exit $$status
 
 # continuous integration: every step runs, and the summary line counts them

@@ -480,3 +480,29 @@ Full scan in eight chains of about equal length, stitched by location after
 the first global placement. The two clock domains meet in a chain only
 through a lockup latch, and no chain ends on a synchronizer's first stage.
 ``scan_en`` has its own buffer tree.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``2e8b2dd``, the last commit that changed a
+file under ``rtl/``, with ``HAZARD_ENTRIES`` = 32. Its first whole sign-off
+run found no fault in the function, equivalence, crossing or timing checks.
+The outline is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - die
+     - 135.648
+     - 203.580
+   * - core
+     - 131.328
+     - 197.100
+
+The core is 1.5 times as tall as it is wide and holds the cells, taps and
+macros of the first placement at 45.9% utilization. A later change of
+function is made as an ECO on the routed database, with any RTL change
+kept as a patch.

@@ -77,6 +77,4 @@ Not run
 -------
 
 No clock tree, hold repair, routing or extraction ran, so hold, clock skew,
-wire delay after routing and IR drop are unknown. The layout picture
-``placed.png`` in this folder was drawn from this run's placed DEF by the
-flow's picture stage and reduced to 420 pixels wide.
+wire delay after routing and IR drop are unknown.
