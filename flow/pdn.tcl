@@ -14,9 +14,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -30,9 +30,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # macro grid: M5 straps across each macro's M4 supply pins
 define_pdn_grid -name macros -macro -cells $macro_masters -grid_over_boundary \
   -voltage_domains CORE -halo $macro_grid_halo
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# Each macro's current climbs from M6 to M7 at the few core straps above it,
+# and those vias carried the highest current of the grid, so the macros get
+# M7 straps of their own.
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.35
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
