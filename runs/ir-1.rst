@@ -11,7 +11,7 @@ straps and in the vias from M6 to M7 beside the snoop and response stacks
 payload column also dropped by up to 6%.
 
 Two changes followed, each judged by ``signoff run --only power,ir`` on a
-layout rebuilt by ``make final`` from the changed grid.
+layout rebuilt by ``make final`` from the changed grid. The last grid is the one of commit ``592eb78``.
 
 .. list-table::
    :header-rows: 1
