@@ -1,6 +1,7 @@
 # quamash-crx ingress, flat block in asap7: the specification's limits
 kind = "block"
 kit = "asap7"
+# cells: a ceiling at twice the estimate of about 50,000 standard cells
 cells = 100000
 
 [limits]
@@ -110,3 +111,15 @@ min = 0.99
 [[goal]]
 figure = "bench_header_rate"
 min = 1.95
+
+# outline fixed at rtl freeze: die 135.648 x 203.580 um at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 27615.0
+max = 27615.5
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.495
+max = 1.505
