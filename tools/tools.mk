@@ -82,4 +82,5 @@ build/sim/$(SIM_TEST).$(SIM_SEED).log: $(STAMP_DIR)/bench.sha256
 
 # layout, for the flow's own make include
 PNR_THREADS ?= 4
-PNR = $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS)
+PNR_HOOKS := tools/layout_hooks.tcl
+PNR = LAYOUT_HOOKS=$(PNR_HOOKS) $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS)
