@@ -82,9 +82,10 @@ include scripts/checks.mk
 
 # whole sign-off, outside CI: the layout from a clean checkout, the command, then the own checks
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP); status=$$?; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP); status=$$?; \
 	$(MAKE) --no-print-directory own-checks CHECKS_DEF=build/flow/final.def BENCH_REPORT_DIR=build/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \

@@ -9,8 +9,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode
-# hold scan enable high, since this mode only shifts
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable stays free and is timed from its port like the other tester
+# inputs, so that its buffer tree, the clock gates' test enables and the
+# capture cycle with scan enable low are all timed at the shift clock.
 # hold scan mode high so that core_rst_n bypasses its synchronizer and the tester controls the reset
 set_case_analysis 1 [get_ports scan_mode]
 

@@ -117,7 +117,8 @@ Layers
        every 10.8 um
    * - M7
      - vertical
-     - ring bus (odd bits), supply straps every 21.6 um
+     - ring bus (odd bits), vertical runs of the payload bus over the
+       payload column, supply straps every 21.6 um
    * - M8, M9
      - horizontal, vertical
      - supply mesh only, with the block's supply pins on M9
@@ -139,8 +140,18 @@ Payload bus
 The payload bus carries 512 bits from the beat at the west pins, through the
 parser's 8-byte rotator, to the payload column, and from the macros to the
 east pins. It runs west to east through the rows of the macro stacks, on M6
-over the macros and on M6 or M4 elsewhere, and turns onto M5 only for the
-vertical runs inside the payload channel.
+over the macros and on M6 or M4 elsewhere, and turns onto M5 or M7 for its
+vertical runs. The router keeps every bus net to its layers (M4 to M7 here),
+apart from the way into each pin.
+
+The write register's bits stand along the channel at the level of the slice
+that they feed, so the run from the rotator climbs or falls up to 130 um on
+its way to the channel, mostly over the west payload stack. M5 there carries
+the macro straps every 4.32 um. With the bus held to M4, M5 and M6, that run
+left 440 routing violations at the channel's west edge that the router
+could not clear (run ``bus-1``), so it takes M7 for the climb. M7 over the
+payload column carries only the supply straps every 21.6 um, and the ring's
+M7 wires lie further west, over the queue stacks.
 
 .. list-table::
    :header-rows: 1
@@ -254,10 +265,10 @@ As-built check
 
 After routing, a script holds each bus to this plan:
 
-* At least 90% of each bus's routed length lies on its layers: M4, M5 and
-  M6 for the payload bus, M5 and M7 for the ring, and M4, M5 and M6 for the
-  header channels. The M5 share of the payload bus and the header channels
-  is for their vertical runs.
+* At least 90% of each bus's routed length lies on its layers: M4, M5, M6
+  and M7 for the payload bus, M5 and M7 for the ring, and M4, M5 and M6 for
+  the header channels. The M5 and M7 shares of the payload bus and the M5
+  share of the header channels are for their vertical runs.
 * The centre of the registers of each station that a fence holds (both ring
   stations, the payload write register and the egress strip) lies within
   10 um of its planned place.

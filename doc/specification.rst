@@ -34,8 +34,9 @@ Clocks and modes
 
 The two clocks are asynchronous. Every register in the core domain,
 the SRAM macros and both ring stations are clocked by ``core_clk``.
-In ``shift`` mode ``scan_en`` and ``scan_mode`` are high and both clocks
-shift the eight scan chains.
+In ``shift`` mode ``scan_mode`` is high and both clocks carry the tester's
+100 MHz clock. ``scan_en`` is high while the eight chains shift and low in
+the capture cycle, and both are timed in that mode.
 
 Every flip-flop has a synchronous reset or none, because no ASAP7 scan
 flip-flop has an asynchronous one. Register groups that load under a
@@ -476,8 +477,11 @@ performed.
 Scan
 ----
 
-Full scan in eight chains of about equal length, stitched by location after
-the first global placement. The two clock domains meet in a chain only
+Full scan in eight chains of about equal length, stitched after the first
+global placement. A chain takes the flops of one clock gate in a row, and the
+gates' groups (and tiles of about 10 um for ungated flops) follow a
+serpentine path through the core, so that few links join two branches of the
+clock tree. The two clock domains meet in a chain only
 through a lockup latch, and no chain ends on a synchronizer's first stage.
 ``scan_en`` has its own buffer tree.
 

@@ -122,6 +122,13 @@ dict for {macro iterms} $macro_clock_pins {
     }
   }
   set feed [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $macro_clock_levels_up} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
   set pins {}
   foreach iterm $iterms {
     $iterm connect $feed
@@ -193,7 +200,9 @@ set_dont_use $slvt_cells
 
 # The kit's delay cells are barred with the other sub-unit sizes, but they
 # give a hold fix several times the delay of a buffer in the same sites,
-# which the crowded input registers at the west pins need.
+# which the crowded input registers at the west pins need. The shortest one
+# stays barred, because chains of it took about half as many cells again
+# as the longer ones.
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $timing_hold_margin -max_buffer_percent $hold_buffer_percent
 join_fence u_payload

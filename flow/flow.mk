@@ -37,8 +37,12 @@ $(eval $(call flow_stage,5_scan,flow/scan.tcl,$(FLOW_DIR)/4_pins.odb))
 $(eval $(call flow_stage,6_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/5_scan.odb))
 $(eval $(call flow_stage,7_place,flow/place.tcl,$(FLOW_DIR)/6_stitch.odb $(FLOW_SDC)))
 $(eval $(call flow_stage,8_cts,flow/cts.tcl,flow/corners.tcl $(FLOW_DIR)/7_place.odb $(FLOW_SDC)))
-$(eval $(call flow_stage,9_route,flow/route.tcl,flow/corners.tcl $(FLOW_DIR)/8_cts.odb $(FLOW_SDC) $(SDC_SHIFT)))
+$(eval $(call flow_stage,9_route,flow/route.tcl,flow/corners.tcl $(FLOW_DIR)/8_cts.odb $(FLOW_DIR)/bus_nets.tcl $(FLOW_SDC) $(SDC_SHIFT) $(PNR_HOOKS)))
 $(eval $(call flow_stage,10_finish,flow/finish.tcl,flow/corners.tcl $(FLOW_DIR)/9_route.odb $(FLOW_SDC) $(SDC_SHIFT)))
+
+# the nets of each planned bus, which routing keeps to the bus's layers
+$(FLOW_DIR)/bus_nets.tcl: $(FLOW_DIR)/8_cts.odb scripts/bus_nets.py scripts/check_bus_plan.py flow/bus_plan.json
+	$(PYTHON) scripts/bus_nets.py --def $(FLOW_DIR)/8_cts.def --plan flow/bus_plan.json --lef $(CHECK_LEFS) --out $@
 
 macros: $(FLOW_DIR)/2_macros.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -62,7 +66,7 @@ check-floorplan: $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt
 	  --floorplan $(FLOW_REPORTS)/floorplan.txt --chains $(FLOW_DIR)/scan_chains.txt --kit $(FLOW_HOME)/platforms/asap7
 
 # final views
-.PHONY: gds clock-report
+.PHONY: gds clock-report hold-report
 final: $(FLOW_DIR)/final.gds $(FLOW_REPORTS)/final.png
 gds: $(FLOW_DIR)/final.gds
 
@@ -88,6 +92,13 @@ $(FLOW_REPORTS)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl >$(FLOW_LOGS)/final_picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/final_picture.log; exit 1; }
 	@test -s $@
+
+# hold cells by the class of their endpoints; HOLD_STAGE=9_groute for an earlier stage
+HOLD_STAGE ?= final
+hold-report:
+	$(FLOW_ENV) HOLD_STAGE=$(HOLD_STAGE) $(PNR) flow/hold_report.tcl >$(FLOW_LOGS)/hold_$(HOLD_STAGE).log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/hold_$(HOLD_STAGE).log; exit 1; }
+	@cat $(FLOW_REPORTS)/hold_cells_$(HOLD_STAGE).rpt
 
 # skew and insertion delay; CLOCK_STAGE=8_cts for the tree before routing
 CLOCK_STAGE ?= final

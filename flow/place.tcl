@@ -8,6 +8,77 @@ set_wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Synthesis ties every write-mask pin of the register files to one cell,
+# and repair would give each of the 1,280 pins a cell of its own. The pins
+# of one macro share cells here instead, tie_fanout pins to a cell in their
+# order along the edge, kept from repair by dont_touch.
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set tie_groups {}
+set old_ties {}
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} {
+    continue
+  }
+  set output [output_iterm $inst]
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output && [[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend tie_groups [list [[$iterm getInst] getName] [$master getName]] \
+        [list [[$iterm getBBox] yMin] $iterm]
+      dict set old_ties $inst 1
+    }
+  }
+}
+set ties_added 0
+set pins_moved 0
+dict for {key members} $tie_groups {
+  lassign $key macro_name master_name
+  set master [[ord::get_db] findMaster $master_name]
+  set members [lsort -integer -index 0 $members]
+  for {set first 0} {$first < [llength $members]} {incr first $tie_fanout} {
+    set chunk [lrange $members $first [expr {$first + $tie_fanout - 1}]]
+    set tie [odb::dbInst_create [block] $master "shared_tie_$ties_added"]
+    set net [odb::dbNet_create [block] "shared_tie_${ties_added}_net"]
+    [output_iterm $tie] connect $net
+    set box [[lindex [lindex $chunk 0] 1] getBBox]
+    $tie setLocation [$box xMin] [$box yMin]
+    $tie setPlacementStatus PLACED
+    foreach group [[block] getGroups] {
+      if {[string match "[$group getName].*" $macro_name]} {
+        $group addInst $tie
+      }
+    }
+    foreach member $chunk {
+      set load [lindex $member 1]
+      $load disconnect
+      $load connect $net
+      incr pins_moved
+    }
+    $tie setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr ties_added
+  }
+}
+set ties_removed 0
+dict for {inst unused} $old_ties {
+  set net [[output_iterm $inst] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr ties_removed
+  }
+}
+global_connect
+puts "FLOW macro tie pins: $pins_moved on $ties_added shared cells, $ties_removed cells removed"
+
 # Logic whose every load sits in the egress fence or is a port east of
 # it joins that fence. Left free, the payload read multiplexers and the
 # output inverters settle west of the payload column, since the fence keeps
@@ -72,6 +143,30 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $timing_setup_margin
 
+detailed_placement
+
+# Station 1 takes the arrangement of station 0, so that each ring bit
+# leaves station 0 and enters station 1 at the same x and runs straight
+# between them on its track.
+set station_0 [[block] findGroup u_ring_station_0]
+set station_1 [[block] findGroup u_ring_station_1]
+set box_0 [lindex [[$station_0 getRegion] getBoundaries] 0]
+set box_1 [lindex [[$station_1 getRegion] getBoundaries] 0]
+set rise [expr {[$box_1 yMin] - [$box_0 yMin]}]
+set mirrored 0
+foreach inst [$station_1 getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set twin [[block] findInst [string map {u_ring_station_1. u_ring_station_0.} [$inst getName]]]
+  if {$twin eq "NULL"} {
+    fail "no station 0 register for [$inst getName]"
+  }
+  lassign [$twin getLocation] x y
+  $inst setLocation $x [expr {$y + $rise}]
+  incr mirrored
+}
+puts "FLOW station 1 registers placed under their station 0 twins: $mirrored"
 detailed_placement
 optimize_mirroring
 check_placement

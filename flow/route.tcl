@@ -11,6 +11,21 @@ set_dont_use $dont_use_cells
 set_dont_use $slvt_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# bus layers
+# The payload bus, the ring and the header channels keep to the layers of
+# the bus plan, so that their long runs stay off M2, M3 and M7. The way into
+# each pin still leaves the range.
+if {![info exists ::env(LAYOUT_HOOKS)]} {
+  fail "LAYOUT_HOOKS names no file with keep_bus_layers"
+}
+source $::env(LAYOUT_HOOKS)
+source $results_dir/bus_nets.tcl
+foreach route $bus_routes {
+  lassign $route name layers nets
+  keep_bus_layers $layers $nets
+  puts "FLOW $name: [llength $nets] nets kept to $layers"
+}
+
 # global route
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

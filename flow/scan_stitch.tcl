@@ -85,21 +85,46 @@ if {$flop_count < $scan_chain_count} {
   fail "only $flop_count scan flops"
 }
 
+# The tree builder gives each clock gate's registers a branch of their own,
+# and branches arrive up to 35 ps apart. A chain link between two branches
+# then needs hold delay at the fast corner, so the path takes the flops of
+# one gate in a row. Ungated flops are grouped in tiles about the size of a
+# leaf cluster.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  lassign [center $inst] x y
+  set tile [dbu $::scan_group_tile]
+  return "[$net getName]/[expr {$x / $tile}]/[expr {$y / $tile}]"
+}
+
+set group_members {}
+foreach flop $flops {
+  dict lappend group_members [clock_group [lindex $flop 0]] $flop
+}
+
 # one serpentine path through horizontal stripes, two stripes a chain, cut
-# into chains of equal length
+# into chains of equal length; a group goes to the stripe of its centre
 set stripes [expr {2 * $scan_chain_count}]
 set stripe_height [expr {double([$core dy]) / $stripes}]
 set keyed {}
-foreach flop $flops {
-  lassign $flop inst clock x y
-  set stripe [expr {min($stripes - 1, int(($y - [$core yMin]) / $stripe_height))}]
-  set along [expr {$stripe % 2 ? -$x : $x}]
-  lappend keyed [list $stripe $along $flop]
+dict for {group members} $group_members {
+  set gx [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members])}]
+  set gy [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]] / double([llength $members])}]
+  set stripe [expr {min($stripes - 1, max(0, int(($gy - [$core yMin]) / $stripe_height)))}]
+  set direction [expr {$stripe % 2 ? -1 : 1}]
+  foreach member $members {
+    lappend keyed [list $stripe [expr {$direction * $gx}] $group [expr {$direction * [lindex $member 2]}] $member]
+  }
 }
 set path {}
-foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-  lappend path [lindex $entry 2]
+foreach entry [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 [lsort -real -index 3 $keyed]]]] {
+  lappend path [lindex $entry 4]
 }
+puts "scan groups: [dict size $group_members]"
 
 set chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {

@@ -75,12 +75,14 @@ set scan_port_clock   core_clk
 set scan_lockup_master DLLx1_ASAP7_75t_L
 set scan_buffer_master BUFx6f_ASAP7_75t_L
 set scan_buffer_fanout 32
+set scan_group_tile   10
 
 # placement
 # Cells may gather up to 62% locally, well above the 46% start, so that
 # each unit stays compact; the parser band keeps its own lower cap.
 set place_density     0.62
 set timing_setup_margin 10
+set tie_fanout        16
 
 # corners from the clock tree on, macros typical in both
 set fast_lib_files {}
@@ -94,6 +96,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_port_buffer BUFx6f_ASAP7_75t_L
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_levels_up 2
 set input_port_buffer BUFx2_ASAP7_75t_L
 set core_clock        core_clk
 set fabric_clock      fab_clk
@@ -104,7 +107,7 @@ set clock_max_sink_slew 60
 set slvt_cells        *_ASAP7_75t_SL
 set timing_hold_margin 10
 set hold_buffer_percent 30
-set hold_delay_cells   HB*xp67_ASAP7_75t_L
+set hold_delay_cells   {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
 # Pin access crowds M2 and M3. M6 carries every wire across the macro
