@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began,
 by reading and arithmetic with no flow run, looking for faults that could
 be shown with a concrete case. A second reading of the plan added S1 and
 S2, and the protocol models added P1 and P2, which changed the plan's
-priority rule. Each fault is fixed in the specification, and each row names the
-testbench run or flow run that covers it.
+priority rule. C1 to C4 came from a reading of the constraints and the
+verification after RTL freeze. Each fault is fixed in the specification, and
+each row names the testbench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +145,46 @@ testbench run or flow run that covers it.
      - A retire is judged against the table at its sampling edge, so it is
        counted as an error.
      - protocol models, bench run ``hazard``
+   * - C1
+     - medium
+     - In ``shift`` mode ``scan_en`` was held at 1 by case analysis, so its
+       buffer tree (528 buffers), the clock gates' test enables and the
+       capture cycle with ``scan_en`` low were never timed.
+     - ``scan_en`` is left free in ``shift`` mode and timed from its port with
+       the tester's input delay, at the 100 MHz shift clock. The flow repairs
+       hold on its paths in that mode.
+     - sign-off timing in mode ``shift``, run ``signoff-2``
+   * - C2
+     - low
+     - A header-queue bank read enable held at 1 (response class, bank 2)
+       changes no output, because a bank's read data is used only in the
+       cycle after a real read of the same word. The mutant survived, no
+       check at the ports can see it, and no rule said when a bank is read.
+     - The microarchitecture states when a bank is read: each header written
+       to a bank is read from it once, and no bank is read at any other edge.
+       The macro models of the queue banks count every read of a word not
+       written since its last read, and the testbench fails on any.
+     - every bench run, sign-off mutants check
+   * - C3
+     - low
+     - From a random start ``logic_reset`` can be low at the first edges, or
+       high at one edge only, before any reset. The assertions of
+       ``crx_egress``, ``crx_hazard_table``, ``crx_header_queue``,
+       ``crx_payload_buffer`` and ``crx_tlp_rx`` then fired on unreset state,
+       in 26 of 40 simulator runs of ``formats`` from random starts.
+     - These assertions start once ``logic_reset`` has been high at two edges
+       in a row, through flags that drive nothing else and that synthesis
+       removes. The synthesized netlist is unchanged.
+     - simulator runs of ``formats`` from random starts (seeds 1 to 40),
+       synthesis of both versions, equivalence check
+   * - C4
+     - low
+     - The interface did not say which free hazard-table entry a header is
+       given, so an engine could come to rely on the order, and the
+       testbench's entry checks followed no stated rule.
+     - The interface states that the choice is free, and what holds at the
+       ports: every index is below ``HAZARD_ENTRIES``, no index is held by two
+       headers at once, and with no retires every index is given out. The
+       testbench checks these at the ports.
+     - every bench run (index range and reuse at each header), bench run
+       ``credits`` (case ``table_fill``)

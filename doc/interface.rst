@@ -243,6 +243,21 @@ The payload channel carries each payload of ``WriteBack`` and
 ``SnpRespData`` with the entry of its header, in the order of release of
 those headers. A payload may arrive before or after its header.
 
+Which free entry a header is given is not specified, and the engine must
+use the index that comes with the header. The choice depends on which
+queue heads are valid inside the block, which the ports do not show. At the
+ports the following holds:
+
+* Every entry index on a header channel or on the payload channel is below
+  ``HAZARD_ENTRIES``.
+* An index is held from the edge that makes its header valid on its
+  channel until the edge that samples its retire or, for a header with a
+  payload, until the later of that edge and the edge of the payload's
+  handshake (edge F). A new header with the same index is valid after edge
+  F+2 at the earliest, so no index is held by two headers at once.
+* When the engine retires nothing and no other rule holds the heads back,
+  exactly ``HAZARD_ENTRIES`` headers are released, one on each index.
+
 The engine must meet these rules, which the block relies on:
 
 * It retires every entry that it receives, and raises each east ready, within

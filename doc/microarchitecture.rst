@@ -279,3 +279,23 @@ Register crossing
    * - ``counter_values``, ``counter_clear``
      - 9 x 32, 9
      - between the bridge and the counters
+
+Header queue banks
+------------------
+
+A header of class C bypasses the banks only while the banks hold no header
+and no bank read is in flight. Up to two headers of such a cycle then go
+straight into the head buffer, as far as it has room, and the rest are
+written to the banks. Headers written to the banks take consecutive queue
+places in arrival order, place ``p`` being word ``(p / 4) mod 64`` of bank
+``p mod 4``.
+
+At most one bank of a queue is read at an edge. The bank that holds the
+oldest header not yet read is read at an edge exactly when the banks hold at
+least one unread header and the head buffer holds fewer than four headers,
+where a read from the edge before counts as held and a header that leaves at
+the same edge still counts. The word enters the head buffer at the next
+edge. Each header written to a bank is therefore read from it once, unless
+a core reset empties the queue first, and no bank is read at any other edge.
+The testbench checks this at the macro models, which count every read of a
+word that was not written since its last read.

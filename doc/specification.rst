@@ -488,9 +488,10 @@ through a lockup latch, and no chain ends on a synchronizer's first stage.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``2e8b2dd``, the last commit that changed a
-file under ``rtl/``, with ``HAZARD_ENTRIES`` = 32. Its first whole sign-off
-run found no fault in the function, equivalence, crossing or timing checks.
+The RTL is frozen as of commit ``2e8b2dd``, the last commit that changed the
+function of a file under ``rtl/``, with ``HAZARD_ENTRIES`` = 32. Its first
+whole sign-off run found no fault in the function, equivalence, crossing or
+timing checks.
 The outline is fixed with it:
 
 .. list-table::
@@ -510,3 +511,16 @@ The core is 1.5 times as tall as it is wide and holds the cells, taps and
 macros of the first placement at 45.9% utilization. A later change of
 function is made as an ECO on the routed database, with any RTL change
 kept as a patch.
+
+Since the freeze the RTL has changed in its assertions only. The assertions
+of ``crx_egress``, ``crx_hazard_table``, ``crx_header_queue``,
+``crx_payload_buffer`` and ``crx_tlp_rx`` now start once ``logic_reset`` has
+been high at two edges in a row. From a random start the reset synchronizer
+can hold ``logic_reset`` low at the first edges, or high at one edge only,
+and the assertions then fired on state that no reset had set. Of 40
+simulator runs of the testbench's ``formats`` run from random starts (seeds
+1 to 40), 26 failed this way before the change and none after it. The two
+flags in each unit drive nothing but the assertions, and synthesis removes
+them. The netlist synthesized from the changed RTL is identical to the one
+from the frozen RTL, and the equivalence check proves the changed RTL equal
+to it, so the layout needs no ECO.

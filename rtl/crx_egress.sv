@@ -52,6 +52,19 @@ module crx_egress (
   localparam int CLASSES = 3;
   localparam int HEADER_BITS = 70;
 
+  // The assertions start once logic_reset has been high at two edges in a row. From a random
+  // start logic_reset can be low before any reset, or high at one edge only, which leaves the
+  // port flip-flops as they started. Synthesis removes these flags, which drive nothing else.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= logic_reset;
+    if (logic_reset & reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // header slices, entry and header side by side
   logic                   release_valid [CLASSES];
   logic [HEADER_BITS-1:0] release_item [CLASSES];
@@ -115,7 +128,7 @@ module crx_egress (
       end
     end
 
-    assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (logic_reset !== 1'b0 || !reset_seen)
         release_valid[c] |-> header_room[c]);
   end
 
@@ -214,7 +227,7 @@ module crx_egress (
   assign ce_pld_entry = pld_main_entry;
   assign ce_pld_data  = pld_main_data;
 
-  assert property (@(posedge clk) disable iff (logic_reset !== 1'b0) !(pld_out_valid & pld_held));
+  assert property (@(posedge clk) disable iff (logic_reset !== 1'b0 || !reset_seen) !(pld_out_valid & pld_held));
 
   // online from the edge after the port flip-flops leave reset
   always_ff @(posedge clk) begin

@@ -472,20 +472,33 @@ module crx_hazard_table
     end
   end
 
+  // The assertions start once logic_reset has been high at two edges in a row. From a random
+  // start logic_reset can be low before any reset, or high at one edge only, which leaves the
+  // port flip-flops as they started. Synthesis removes these flags, which drive nothing else.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= logic_reset;
+    if (logic_reset & reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
   for (genvar c = 0; c < CLASSES; c++) begin : g_checks
-    assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (logic_reset !== 1'b0 || !reset_seen)
         release_head[c] |-> (entry_select[c] & entry_valid) == '0);
     for (genvar d = c + 1; d < CLASSES; d++) begin : g_pairs
-      assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
+      assert property (@(posedge clk) disable iff (logic_reset !== 1'b0 || !reset_seen)
           (entry_select[c] & entry_select[d]) == '0);
     end
   end
 
-  assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (logic_reset !== 1'b0 || !reset_seen)
       pld_done |-> (done_hit & payload_pending) != '0);
 
-  assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (logic_reset !== 1'b0 || !reset_seen)
       !(release_head[CLASS_REQ] & head_payload[CLASS_REQ] & release_head[CLASS_RSP] & head_payload[CLASS_RSP]));
 
 endmodule

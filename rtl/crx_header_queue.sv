@@ -188,8 +188,21 @@ module crx_header_queue (
     end
   end
 
+  // The assertions start once logic_reset has been high at two edges in a row. From a random
+  // start logic_reset can be low before any reset, or high at one edge only, which leaves the
+  // port flip-flops as they started. Synthesis removes these flags, which drive nothing else.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= logic_reset;
+    if (logic_reset & reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  assert property (@(posedge clk) disable iff (logic_reset !== 1'b0) head_pop |-> head_valid);
-  assert property (@(posedge clk) disable iff (logic_reset !== 1'b0) held_total <= 10'(CAPACITY));
+  assert property (@(posedge clk) disable iff (logic_reset !== 1'b0 || !reset_seen) head_pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (logic_reset !== 1'b0 || !reset_seen) held_total <= 10'(CAPACITY));
 
 endmodule

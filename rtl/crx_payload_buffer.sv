@@ -117,15 +117,28 @@ module crx_payload_buffer (
     end
   end
 
+  // The assertions start once logic_reset has been high at two edges in a row. From a random
+  // start logic_reset can be low before any reset, or high at one edge only, which leaves the
+  // port flip-flops as they started. Synthesis removes these flags, which drive nothing else.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= logic_reset;
+    if (logic_reset & reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
   for (genvar r = 0; r < REGIONS; r++) begin : g_checks
-    assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (logic_reset !== 1'b0 || !reset_seen)
         region_used[r] <= 7'(REGION_SLOTS));
-    assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (logic_reset !== 1'b0 || !reset_seen)
         (pld_read && pld_read_region == 1'(r)) |-> region_used[r] != 7'd0);
   end
 
-  assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (logic_reset !== 1'b0 || !reset_seen)
       !(pld_read && write_valid && read_slot == write_slot));
 
 endmodule

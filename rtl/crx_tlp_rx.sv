@@ -245,9 +245,22 @@ module crx_tlp_rx (
     end
   end
 
+  // The assertion starts once logic_reset has been high at two edges in a row. From a random
+  // start logic_reset can be low before any reset, or high at one edge only, which leaves the
+  // port flip-flops as they started. Synthesis removes these flags, which drive nothing else.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= logic_reset;
+    if (logic_reset & reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a beat in the pin register is never overwritten
   always_ff @(posedge clk) begin
-    if (!logic_reset & ready_q & pin_valid) begin
+    if (reset_seen & !logic_reset & ready_q & pin_valid) begin
       assert (take_pin | move);
     end
   end

@@ -445,6 +445,7 @@ module crx_ingress_tb;
                        expected_header[klass][index], header));
       end
     end
+    // the choice of entry is free, but each index is below the table size and held by one header at a time
     if (int'(entry) >= hazard_entries) begin
       fail($sformatf("%s header carries entry %0d, the table has %0d", class_name[klass], entry, hazard_entries));
       return;
@@ -674,6 +675,18 @@ module crx_ingress_tb;
     ring_samples++;
   endfunction
 
+  // Each header written into a queue bank is read from it once. The macro models count every read of
+  // a word that was not written since its last read.
+  int repeated_reads_seen = 0;
+
+  function automatic void watch_bank_reads();
+    if (fakeregfile_64x64_reads::repeated != repeated_reads_seen) begin
+      fail($sformatf("%0d queue bank reads of a word not written since its last read, the last in %s",
+                     fakeregfile_64x64_reads::repeated - repeated_reads_seen, fakeregfile_64x64_reads::last_place));
+      repeated_reads_seen = fakeregfile_64x64_reads::repeated;
+    end
+  endfunction
+
   function automatic logic [511:0] random_wide();
     logic [511:0] value;
     for (int word = 0; word < 16; word++) begin
@@ -841,6 +854,7 @@ module crx_ingress_tb;
     watch_probe();
     watch_stall();
     watch_ring();
+    watch_bank_reads();
     drive_source();
     drive_engine();
     drive_ring();
@@ -1624,6 +1638,11 @@ module crx_ingress_tb;
       fail($sformatf("%0d headers released with no retires, the table has %0d entries",
                      appeared[0] + appeared[1] + appeared[2], hazard_entries));
     end
+    for (int entry = 0; entry < hazard_entries; entry++) begin
+      if (!entry_busy(entry)) begin
+        fail($sformatf("entry %0d was not given out with no retires", entry));
+      end
+    end
     expect_read(REG_STATUS, hazard_entries);
     retire_hold = 1'b0;
     wait_case();
@@ -1939,6 +1958,8 @@ module crx_ingress_tb;
     #0.3;
     core_rst_n = 1'b1;
     repeat (8) @(posedge core_clk);
+    // queue bank reads count from here, once the first reset has emptied the queues
+    fakeregfile_64x64_reads::armed = 1'b1;
 
     ahb_read(REG_ID, id);
     if (id[31:8] != 24'h435258 || id[7:0] < 24 || id[7:0] > 48) begin
