@@ -110,7 +110,7 @@ Layers
    * - M5
      - vertical
      - ring bus (even bits), vertical runs of the payload bus, supply straps
-       every 5.4 um and over each macro every 4.32 um
+       every 5.4 um and over each macro every 2.16 um
    * - M6
      - horizontal
      - payload bus and header channels, also over the macros, supply straps
@@ -118,7 +118,8 @@ Layers
    * - M7
      - vertical
      - ring bus (odd bits), vertical runs of the payload bus over the
-       payload column, supply straps every 21.6 um
+       payload column, supply straps every 10.8 um and over each macro
+       every 5.4 um
    * - M8, M9
      - horizontal, vertical
      - supply mesh only, with the block's supply pins on M9
@@ -147,11 +148,11 @@ apart from the way into each pin.
 The write register's bits stand along the channel at the level of the slice
 that they feed, so the run from the rotator climbs or falls up to 130 um on
 its way to the channel, mostly over the west payload stack. M5 there carries
-the macro straps every 4.32 um. With the bus held to M4, M5 and M6, that run
+the macro straps every 2.16 um. With the bus held to M4, M5 and M6, that run
 left 440 routing violations at the channel's west edge that the router
-could not clear (run ``bus-1``), so it takes M7 for the climb. M7 over the
-payload column carries only the supply straps every 21.6 um, and the ring's
-M7 wires lie further west, over the queue stacks.
+could not clear (run ``bus-1``), so it takes M7 for the climb, between the
+macro grid's M7 straps every 5.4 um. The ring's M7 wires lie further west,
+over the queue stacks.
 
 .. list-table::
    :header-rows: 1

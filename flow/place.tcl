@@ -79,6 +79,36 @@ dict for {inst unused} $old_ties {
 global_connect
 puts "FLOW macro tie pins: $pins_moved on $ties_added shared cells, $ties_removed cells removed"
 
+# Each ring bit runs from a station 0 register through an inverter to
+# station 1, 138 um over the queue stacks. Left to repair, that wire gets
+# buffers in the rows beside the stacks and bends on M6 to reach them.
+# The inverter stands in station 0 instead, at a size that drives the
+# whole run, and both are kept from repair, which would otherwise grow the
+# inverters past the room in the station's fence.
+set station_0 [[block] findGroup u_ring_station_0]
+set station_1 [[block] findGroup u_ring_station_1]
+set ring_driver [[ord::get_db] findMaster $ring_driver_master]
+set ring_runs 0
+foreach inst [$station_1 getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set run [[$inst findITerm D] getNet]
+  set inverter [[$run getFirstOutput] getInst]
+  set source [[[$inverter findITerm A] getNet] getFirstOutput]
+  if {![string match INV* [[$inverter getMaster] getName]] || $source eq "NULL"
+      || [[$source getInst] getGroup] ne $station_0} {
+    fail "station 1 register [$inst getName] is fed by [[$inverter getMaster] getName] [$inverter getName], not through one inverter from station 0"
+  }
+  $inverter swapMaster $ring_driver
+  $station_0 addInst $inverter
+  $inverter setLocation {*}[[$source getInst] getLocation]
+  $inverter setDoNotTouch 1
+  $run setDoNotTouch 1
+  incr ring_runs
+}
+puts "FLOW ring runs driven from station 0 and kept from repair: $ring_runs"
+
 # Logic whose every load sits in the egress fence or is a port east of
 # it joins that fence. Left free, the payload read multiplexers and the
 # output inverters settle west of the payload column, since the fence keeps
@@ -148,8 +178,6 @@ detailed_placement
 # Station 1 takes the arrangement of station 0, so that each ring bit
 # leaves station 0 and enters station 1 at the same x and runs straight
 # between them on its track.
-set station_0 [[block] findGroup u_ring_station_0]
-set station_1 [[block] findGroup u_ring_station_1]
 set box_0 [lindex [[$station_0 getRegion] getBoundaries] 0]
 set box_1 [lindex [[$station_1 getRegion] getBoundaries] 0]
 set rise [expr {[$box_1 yMin] - [$box_0 yMin]}]

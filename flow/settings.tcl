@@ -58,6 +58,7 @@ set macro_grid_halo   0.27
 set ring_station_rows {u_ring_station_0 0.85 u_ring_station_1 0.15}
 set ring_station_height 6.48
 set ring_pin_pitch    0.096
+set ring_driver_master INVx6_ASAP7_75t_L
 
 # pins
 set pin_layers_horizontal {M4 M6}
