@@ -15,7 +15,7 @@ STAMP_DIR := build/stamps
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv equiv-placed bench early model place signoff ci cases bench-mutants early-placed clean FORCE
+.PHONY: all synth equiv equiv-placed bench early model place signoff ci cases bench-mutants early-placed clean views handoff release FORCE
 
 all: synth
 
@@ -76,6 +76,7 @@ place:
 	@echo "place: flow/flow.mk is missing" >&2
 	@exit 1
 endif
+include flow/views.mk
 
 # checks of the project's own
 include scripts/checks.mk

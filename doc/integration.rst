@@ -4,8 +4,119 @@ Integration notes
 The ingress is one hard block, ``crx_ingress``, placed in the link column
 between the PCIe transaction layer (west) and the coherence engine (east).
 The accelerator has two of them, one for each x16 link. This page lists what
-the system around the block must provide. Ports and registers are in the
-interface description.
+the system around the block must provide and what the top needs to place
+both instances and close timing and power around them. Ports and registers
+are in the interface description.
+
+Figures that name run views-1 (commit a3c5988) were measured on the routed
+database of that commit, by the flow's clock report, by ``make views`` and
+by a sign-off run of the timing and drop checks alone. Figures that rest on
+the register files' typical-only views or on the specification's macro
+powers are estimates.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die (the LEF abstract's size)
+     - 135.648 x 203.580 um
+   * - core, inside the die
+     - 131.328 x 197.100 um, 2.160 um in from the west and east edges and
+       3.240 um from the north and south edges
+   * - orientation
+     - R0 only, for both instances
+   * - origin
+     - on a 0.192 um grid in x and y, and in x on a 43.2 um grid where the
+       top's M9 straps continue over the block
+   * - routing layers of the block
+     - M1 to M7 for signals, M8 and M9 for power only
+
+Only R0 keeps the edges in the order of the data flow: the transaction
+layer on the west, the engine on the east, and the ring entering on the
+north and leaving on the south. A mirrored copy would also move the pins
+and M9 straps off the top's tracks and grid. Every pin lies on a track of
+its layer (M4 and M5 at 0.048 um, M6 and M7 at 0.064 um, counted from the
+die origin), so an origin on a multiple of 0.192 um keeps them on the top's
+tracks. The M9 straps repeat every 10.8 um, and 43.2 um is the least common
+multiple of that pitch and 0.192 um.
+
+Pins
+----
+
+The tables below are printed by ``scripts/pin_table.py`` from the routed
+DEF, and ``make views`` writes them with a list of every pin
+(``crx_ingress.pins.txt`` and ``crx_ingress.pins.csv``). Positions are pin
+centres in um from the die's lower left corner. Horizontal edges carry pins
+on M5 and M7, vertical edges on M4 and M6, and each pin touches the die
+edge. From run views-1 (commit a3c5988):
+
+=====  ==============  ============  ====  ======  ===================
+Edge   Ports           Dir           Pins  Layers  Span (um)
+=====  ==============  ============  ====  ======  ===================
+west   ``tlp_*``       input/output  532   M4 M6   y 7.356 to 196.240
+east   ``ce_*``        input/output  751   M4 M6   y 11.292 to 192.336
+north  ``ring_in_*``   input         272   M5 M7   x 45.132 to 81.232
+south  ``scan_*``      input/output  18    M5 M7   x 4.956 to 10.768
+south  ``ahb_*``       input/output  93    M5 M7   x 11.100 to 42.588
+south  ``fab_rst_n``   input         1     M7      x 42.960
+south  ``fab_clk``     input         1     M5      x 43.260
+south  ``core_rst_n``  input         1     M7      x 43.600
+south  ``core_clk``    input         1     M5      x 43.980
+south  ``ring_out_*``  output        272   M5 M7   x 45.132 to 81.232
+=====  ==============  ============  ====  ======  ===================
+
+Ring pins
+~~~~~~~~~
+
+The ring's pins form one band, from ``data[0]`` in the west to ``ctrl[15]``
+in the east, with ``ring_in_*`` on the north edge and ``ring_out_*`` on the
+south edge at the same layer and x, bit for bit, so the ring above and
+below connects with straight wires. Counting the control bits on after the
+data bits (``ctrl[0]`` is bit 256), even bits are on M5 and odd bits on M7.
+On each layer the bits follow in order at a step of 0.192 um, and skip the
+tracks under the block's M5 and M7 supply straps. Each row below is one
+such run, and ``scripts/pin_table.py`` fails where a bit's north and south
+places differ. From run views-1 (commit a3c5988):
+
+=====  =========  =========  ====  ============  ===========
+Layer  First bit  Last bit   Pins  First x (um)  Last x (um)
+=====  =========  =========  ====  ============  ===========
+M5     data[0]    data[8]    5     45.132        45.900
+M7     data[1]    data[15]   8     45.136        46.480
+M5     data[10]   data[22]   7     46.908        48.060
+M7     data[17]   data[19]   2     47.248        47.440
+M7     data[21]   data[41]   11    48.336        50.256
+M5     data[24]   data[40]   9     48.636        50.172
+M5     data[42]   data[52]   6     50.796        51.756
+M7     data[43]   data[45]   2     51.152        51.344
+M5     data[54]   data[54]   1     52.284        52.284
+M7     data[47]   data[51]   3     52.624        53.008
+M5     data[56]   data[100]  23    52.956        57.180
+M7     data[53]   data[131]  40    53.712        61.200
+M5     data[102]  data[152]  26    57.708        62.508
+M7     data[133]  data[137]  3     61.904        62.288
+M7     data[139]  data[161]  12    62.992        65.104
+M5     data[154]  data[170]  9     63.084        64.620
+M5     data[172]  data[188]  9     65.196        66.732
+M7     data[163]  data[165]  2     66.000        66.192
+M7     data[167]  data[203]  19    67.088        70.544
+M5     data[190]  data[196]  4     67.356        67.932
+M5     data[198]  data[202]  3     68.508        68.892
+M5     data[204]  data[220]  9     69.516        71.052
+M7     data[205]  data[211]  4     71.376        71.952
+M5     data[222]  data[236]  8     71.676        73.020
+M7     data[213]  data[217]  3     72.720        73.104
+M5     data[238]  data[252]  8     73.884        75.228
+M7     data[219]  data[223]  3     74.320        74.704
+M7     data[225]  ctrl[5]    19    75.408        78.864
+M5     data[254]  ctrl[14]   9     75.708        77.244
+M7     ctrl[7]    ctrl[9]    2     79.760        79.952
+M7     ctrl[11]   ctrl[15]   3     80.848        81.232
+=====  =========  =========  ====  ============  ===========
 
 Clocks and resets
 -----------------
@@ -31,6 +142,134 @@ ingress, so that no hazard-table entry outlives the engine's own state.
 An ingress reset alone is seen by the engine as ``ce_online`` falling, and
 the engine must then drop every entry of this ingress.
 
+Each domain can be reset alone. The sequences are given in full in the
+specification. In the table, E1 is the first ``core_clk`` edge that samples
+``core_rst_n`` at its new level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Entering reset
+     - Leaving reset
+   * - core
+     - ``tlp_ready``, every east valid and ``ce_online`` are reset at E3,
+       the rest of the core logic at E4, and an AHB access to a core
+       register then ends with ERROR
+     - the core logic runs from E4, ``tlp_ready`` and ``ce_online`` can rise
+       after E5, and beats are dropped without a count until the next
+       ``tlp_sop``
+   * - core, ``scan_mode`` high
+     - the synchronizer is bypassed, and everything is reset at E1
+     - everything leaves reset at E1
+   * - fabric
+     - the AHB slave is reset at once, with ``ahb_hreadyout`` high and
+       ``ahb_hresp`` OKAY, and the core domain runs on
+     - no crossing starts for seven ``fab_clk`` cycles from the reset's own
+       cycle, and an access meanwhile gets wait states and then completes
+   * - ring stations
+     - no reset, data passes in every state
+     - no reset
+
+Clock insertion delay and skew
+------------------------------
+
+The top's tree must balance its clock leaves to these latencies, from the
+clock port to the block's registers. The flow's clock report
+(``make clock-report``) gives the late arrival at the slow corner and the
+early arrival at the fast corner, with the 5% derates and the SDC's
+``BUFx4_ASAP7_75t_L`` on the clock port, in ps. From run views-1
+(commit a3c5988):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, sinks
+     - Corner
+     - Min
+     - Mean
+     - Max
+     - Skew
+   * - ``core_clk``, 9,389 flip-flops
+     - SS, late
+     - 239.6
+     - 253.0
+     - 293.7
+     - 54.2
+   * - ``core_clk``, 9,389 flip-flops
+     - FF, early
+     - 119.7
+     - 129.0
+     - 150.5
+     - 30.8
+   * - ``core_clk``, 20 register files (estimate)
+     - SS, late
+     - 291.9
+     - 299.8
+     - 305.9
+     - 14.0
+   * - ``core_clk``, 20 register files (estimate)
+     - FF, early
+     - 144.7
+     - 149.2
+     - 154.8
+     - 10.1
+   * - ``fab_clk``, 79 flip-flops
+     - SS, late
+     - 237.9
+     - 240.0
+     - 242.1
+     - 4.2
+   * - ``fab_clk``, 79 flip-flops
+     - FF, early
+     - 116.8
+     - 118.3
+     - 120.7
+     - 3.8
+
+The port budgets count from the registers on port paths. The sign-off
+run's clock check gives their mean arrival at each corner, midway between
+early and late, and the largest distance of one of them from that mean, in
+ps. From run views-1 (commit a3c5988):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, port registers
+     - Corner
+     - Mean arrival
+     - Largest distance from the mean
+   * - ``core_clk``, 1,846
+     - SS
+     - 234.3
+     - 35.6
+   * - ``core_clk``, 1,846
+     - TT
+     - 175.5
+     - 28.2
+   * - ``core_clk``, 1,846
+     - FF
+     - 143.0
+     - 24.6
+   * - ``fab_clk``, 73
+     - SS
+     - 222.0
+     - 2.3
+   * - ``fab_clk``, 73
+     - TT
+     - 162.0
+     - 1.8
+   * - ``fab_clk``, 73
+     - FF
+     - 127.1
+     - 1.8
+
+The timing models carry the insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` of each clock pin. At zero input slew they give
+201.5 to 282.4 ps (``core_clk``) and 208.8 to 224.7 ps (``fab_clk``) at the
+slow corner, and 122.2 to 167.1 ps and 120.3 to 128.3 ps at the fast corner,
+from run views-1 (commit a3c5988).
+
 Flow control
 ------------
 
@@ -55,8 +294,8 @@ Ring
 The memory ring's 256-bit data and 16-bit control bus enters on the north
 edge and leaves on the south edge, two ``core_clk`` cycles later, through
 two stations with no reset. The pins lie in one band in the same order on
-both edges, so the ring above and below connects with straight wires. The
-ring's timing budget at each edge is 610 ps of the cycle outside the block.
+both edges, as the ring pin table shows. The ring's timing budget at each
+edge is 610 ps of the cycle outside the block.
 
 Timing budgets
 --------------
@@ -64,24 +303,190 @@ Timing budgets
 .. list-table::
    :header-rows: 1
 
-   * - Ports
+   * - Mode
+     - Ports
      - Clock
      - Outside the block
-   * - ``tlp_*``
-     - ``core_clk``
+   * - ``func``
+     - ``tlp_*``
+     - ``core_clk``, 1.111 ns
      - 390 ps
-   * - ``ce_*``
+   * - ``func``
+     - ``ce_*``
      - ``core_clk``
      - 555 ps
-   * - ``ring_in_*``, ``ring_out_*``
+   * - ``func``
+     - ``ring_in_*``, ``ring_out_*``
      - ``core_clk``
      - 610 ps
-   * - ``ahb_*``
-     - ``fab_clk``
+   * - ``func``
+     - ``ahb_*``
+     - ``fab_clk``, 2.0 ns
      - 900 ps
-   * - other ports
+   * - ``func``
+     - ``core_rst_n``, ``fab_rst_n``, ``scan_in``, ``scan_out``
      - their clock
      - 555 ps
+   * - ``shift``
+     - every port
+     - the shift clock on both clock ports, 10 ns
+     - 4.0 ns
 
-Budgets count from the mean clock arrival at the block's registers. Inputs
-are driven by a ``BUFx4_ASAP7_75t_L`` and outputs see 5 fF.
+Budgets count from the mean clock arrival at the block's registers, which
+the mode SDCs name as a reference register for each port. Inputs are
+driven by a ``BUFx4_ASAP7_75t_L`` and outputs see 5 fF. In ``func``,
+``scan_en`` and ``scan_mode`` are held low by case analysis, and paths
+between the two clocks and from ``core_rst_n`` are bounded to one core
+period without a hold check.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ports
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``scan_mode``, all
+       on the south edge
+   * - chains
+     - 8, chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``
+   * - chain lengths
+     - 1,183 flip-flops (chains 0, 2, 4, 6) and 1,184 (chains 1, 3, 5, 7),
+       9,468 in all, from run views-1 (commit a3c5988)
+   * - inversion
+     - chains 0, 2, 4 and 6 reach ``scan_out`` inverted, because the scan
+       flip-flops have only an inverted output
+   * - lockup latches
+     - 2 (``DLLx1_ASAP7_75t_L``), both in chain 0, where it passes into the
+       ``fab_clk`` domain and back
+   * - shift
+     - 100 MHz, with ``scan_en`` and ``scan_mode`` high and the tester's
+       shift clock on both ``core_clk`` and ``fab_clk``
+   * - ``scan_en``
+     - drives a tree of 528 buffers inside the block
+
+The order of every chain is in ``scan_chains.txt`` beside the views in the
+hand-off folder. ``scan_mode`` high
+also bypasses the core reset synchronizer, so the tester controls the core
+reset directly.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, 12 for each net, which the top's
+M9 straps must land on. M8 and M9 carry power only. Under the M9 pins the
+block has its own M8 straps, 1.6 um wide at a pitch of 10.8 um, which the
+LEF abstract does not show. From run views-1 (commit a3c5988):
+
+=======  ======  =====  ======  ==========  ==========  ===================  ================
+Pin      Use     Layer  Straps  Width (um)  Pitch (um)  First strap, x (um)  y (um)
+=======  ======  =====  ======  ==========  ==========  ===================  ================
+``VDD``  power   M9     12      1.6         10.8        9.960 to 11.560      3.231 to 200.349
+``VSS``  ground  M9     12      1.6         10.8        6.760 to 8.360       3.231 to 200.349
+=======  ======  =====  ======  ==========  ==========  ===================  ================
+
+The static drop was analysed at the typical corner (0.70 V) with the
+sustained workload's power of 167 mW, which counts the specification's
+3.0 mW for each 128x64 and 2.0 mW for each 64x64 register file, and with
+each net fed at its M9 pin straps over their whole length. The drops of the block and of the top's
+grid add up against the specification's 3% for each rail, so the top's
+grid, from its bumps to the block's M9 pins, may drop no more than the
+share that the block leaves. From run views-1 (commit a3c5988), as
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop
+     - Left to the top
+   * - VDD
+     - 2.82% (19.8 mV)
+     - 0.18% (1.3 mV)
+   * - VSS
+     - 2.01% (14.1 mV)
+     - 0.99% (6.9 mV)
+
+Keep-outs and routing blockages
+-------------------------------
+
+* The LEF abstract obstructs M1 to M7 over the whole outline, so the top
+  routes no signal across the block. Each pin is reached from outside its
+  edge, on the pin's own layer.
+* The top places no M8 shape over the outline, because the block's M8
+  straps lie there and the abstract leaves M8 open. Its M9 over the outline
+  consists of straps on the block's M9 pins and nothing else.
+* The register files have no layout in the GDS, which holds them as empty
+  cells (``fakeregfile_64x64``, ``fakeregfile_128x64``). Their layout must
+  be merged at the top before DRC and LVS of the chip.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed database into
+``build/views``, and ``make handoff`` gathers them into ``build/handoff``
+with the database, the sign-off run's timing and drop reports, the bus plan
+with its as-built check and the testbench's latencies, listed with their
+sources in ``MANIFEST.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner or mode
+   * - layout
+     - ``crx_ingress.gds``
+     - register files as empty cells
+   * - abstract
+     - ``crx_ingress.lef``
+     - every corner
+   * - timing model
+     - ``crx_ingress_slow.lib``
+     - ``func``, SS (0.63 V, 100 C)
+   * - timing model
+     - ``crx_ingress_fast.lib``
+     - ``func``, FF (0.77 V, 0 C)
+   * - netlist
+     - ``crx_ingress.v``
+     - every corner, without supply ports
+   * - netlist with supplies
+     - ``crx_ingress.pg.v``
+     - every corner, with ``VDD`` and ``VSS`` ports
+   * - parasitics
+     - ``crx_ingress.spef``
+     - every corner
+   * - constraints
+     - ``crx_ingress.func.sdc``
+     - ``func``, clocks propagated
+   * - constraints
+     - ``crx_ingress.shift.sdc``
+     - ``shift``, clocks propagated
+   * - pin table
+     - ``crx_ingress.pins.txt``, ``crx_ingress.pins.csv``
+     -
+
+Each timing model is written in a session of its own, with only that
+corner's libraries loaded, because a model written with both corners loaded
+can take the slow clock-to-output at the fast corner and hide hold misses
+at the top. The register files have one typical view, which both corners
+read, with the SDC's 10% derate on them. The models are written from the
+``func`` SDC without its ``set_driving_cell``, so that a driver on the
+clock port is not counted into every arc. The exceptions between the two
+clocks are left out of the models, which can make them tighter than the
+block's own timing, and the models carry no check on ``scan_en``, ``scan_mode`` and the inputs
+that no register reads. The ``shift`` mode has no model: the top times it
+on the netlist, the SPEF and ``crx_ingress.shift.sdc``.
+
+The kit's extraction rules hold one model, so one SPEF serves the slow and
+the fast corner, as in sign-off.
+
+``make views`` checks each view against the routed DEF: the abstract as a
+fresh session reads it (size, every pin's layer and shape, supply pins,
+obstructions), both timing models (every port, a clock arc at each output,
+each delay faster at the fast corner), the ports of both netlists and the
+SPEF, the GDS's top cell and outline, and each written SDC, which read
+alone must give the same worst slacks as the committed one. The results
+are in ``checks.txt`` beside the views.

@@ -1,0 +1,162 @@
+VIEWS_DIR := build/views
+VIEWS_LOGS := $(VIEWS_DIR)/logs
+VIEWS_CHECKS := $(VIEWS_DIR)/checks
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_DEF := $(FLOW_DIR)/final.def
+VIEWS_SOURCE := $(FLOW_DIR)/final.odb $(VIEWS_DEF)
+VIEWS_COMMON := flow/settings.tcl flow/load.tcl
+VIEWS_ENV = RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_REPORTS)
+VIEWS_CHECK = $(PYTHON) scripts/views_check.py --def $(VIEWS_DEF) --cell $(TOP)
+
+OBSTRUCTION_LAYERS := M1 M2 M3 M4 M5 M6 M7
+SUPPLY_PIN_LAYER := M9
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+
+VIEW_GDS := $(VIEWS_DIR)/$(TOP).gds
+VIEW_LEF := $(VIEWS_DIR)/$(TOP).lef
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_MODEL_SDC := $(VIEWS_DIR)/$(TOP).func.model.sdc
+VIEW_NETLIST := $(VIEWS_DIR)/$(TOP).v
+VIEW_PG_NETLIST := $(VIEWS_DIR)/$(TOP).pg.v
+VIEW_SPEF := $(VIEWS_DIR)/$(TOP).spef
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
+VIEW_PINS := $(VIEWS_DIR)/$(TOP).pins.txt
+VIEW_FILES := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_NETLIST) $(VIEW_PG_NETLIST) $(VIEW_SPEF) $(VIEW_SDCS) $(VIEW_PINS)
+VIEW_CHECK_FILES := $(addprefix $(VIEWS_CHECKS)/,gds.txt lef.txt liberty.txt netlist.txt spef.txt \
+  $(foreach mode,$(VIEW_MODES),sdc_$(mode).txt))
+
+# The functional model has no check on inputs that case analysis holds or
+# that no register reads.
+MODEL_UNCHECKED_INPUTS := scan_en scan_mode ahb_hburst* ahb_hprot* ahb_hwdata* ahb_htrans*
+
+views: $(VIEWS_DIR)/checks.txt
+	@cat $<
+
+$(VIEWS_DIR)/checks.txt: $(VIEW_FILES) $(VIEW_CHECK_FILES)
+	cat $(VIEW_CHECK_FILES) >$@
+
+# $(call view_session,SCRIPT,LOG,VARIABLES): one session of the place-and-route tool
+view_session = @mkdir -p $(VIEWS_LOGS) $(VIEWS_CHECKS) $(VIEWS_WORK); \
+  $(VIEWS_ENV) $(3) $(PNR) $(1) >$(VIEWS_LOGS)/$(2).log 2>&1 \
+  || { tail -n 20 $(VIEWS_LOGS)/$(2).log; echo "views: $(1) failed, see $(VIEWS_LOGS)/$(2).log" >&2; exit 1; }
+
+# layout
+$(VIEW_GDS): $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_CHECKS)/gds.txt: $(VIEW_GDS) $(VIEWS_DEF) scripts/views_check.py scripts/pin_table.py
+	@mkdir -p $(@D)
+	$(VIEWS_CHECK) gds --gds $< >$@.new
+	mv $@.new $@
+
+# abstract, trimmed, then read back by a fresh session and compared with the DEF
+$(VIEW_LEF): $(VIEWS_SOURCE) flow/views_abstract.tcl flow/views_lef_check.tcl scripts/views_lef.py \
+  scripts/views_check.py scripts/pin_table.py $(VIEWS_COMMON)
+	$(call view_session,flow/views_abstract.tcl,abstract,VIEW_LEF=$(VIEWS_WORK)/abstract.lef)
+	$(PYTHON) scripts/views_lef.py $(VIEWS_WORK)/abstract.lef $@.new \
+	  --keep $(OBSTRUCTION_LAYERS) --supply-layer $(SUPPLY_PIN_LAYER)
+	VIEW_LEF=$@.new VIEW_LEF_DUMP=$(VIEWS_WORK)/abstract_read.txt \
+	  $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit flow/views_lef_check.tcl >$(VIEWS_LOGS)/abstract_read.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_LOGS)/abstract_read.log; exit 1; }
+	$(VIEWS_CHECK) lef --dump $(VIEWS_WORK)/abstract_read.txt --layers $(OBSTRUCTION_LAYERS) \
+	  --supply-layer $(SUPPLY_PIN_LAYER) >$(VIEWS_CHECKS)/lef.txt
+	mv $@.new $@
+
+$(VIEWS_CHECKS)/lef.txt: $(VIEW_LEF)
+	@test -s $@ || { echo "views: $@ is missing, remove $< to check it again" >&2; exit 1; }
+
+$(VIEW_PINS): $(VIEWS_DEF) scripts/pin_table.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_table.py --def $< --csv $(VIEWS_DIR)/$(TOP).pins.csv >$@.new
+	mv $@.new $@
+
+# netlists, without and with supply ports
+$(VIEW_NETLIST) $(VIEW_PG_NETLIST) &: $(VIEWS_SOURCE) flow/views_netlist.tcl $(VIEWS_COMMON)
+	$(call view_session,flow/views_netlist.tcl,netlist,VIEW_NETLIST=$(VIEW_NETLIST) VIEW_PG_NETLIST=$(VIEW_PG_NETLIST))
+	@test -s $(VIEW_NETLIST) && test -s $(VIEW_PG_NETLIST)
+
+$(VIEWS_CHECKS)/netlist.txt: $(VIEW_NETLIST) $(VIEW_PG_NETLIST) scripts/views_check.py scripts/pin_table.py
+	$(VIEWS_CHECK) netlist --netlist $(VIEW_NETLIST) --pg-netlist $(VIEW_PG_NETLIST) >$@.new
+	mv $@.new $@
+
+# parasitics
+$(VIEW_SPEF): $(VIEWS_SOURCE) flow/views_spef.tcl $(VIEWS_COMMON)
+	$(call view_session,flow/views_spef.tcl,spef,VIEW_SPEF=$@)
+	@test -s $@
+
+$(VIEWS_CHECKS)/spef.txt: $(VIEW_SPEF) scripts/views_check.py scripts/pin_table.py
+	$(VIEWS_CHECK) spef --spef $< >$@.new
+	mv $@.new $@
+
+# timing models, one session a corner, from the functional SDC without drivers
+$(VIEW_MODEL_SDC): $(SDC_FUNC) scripts/views_sdc.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/views_sdc.py $< $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_SOURCE) $(VIEW_SPEF) $(VIEW_MODEL_SDC) flow/views_model.tcl $(VIEWS_COMMON)
+	$(call view_session,flow/views_model.tcl,model_$*,VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_LIB=$@)
+	@test -s $@
+
+$(VIEWS_CHECKS)/liberty.txt: $(VIEW_LIBS) $(VIEWS_DEF) flow/views_lib_check.tcl scripts/views_check.py scripts/pin_table.py
+	VIEW_LIBS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEWS_DIR)/$(TOP)_$(corner).lib)" \
+	  $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit flow/views_lib_check.tcl >$(VIEWS_LOGS)/liberty_read.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_LOGS)/liberty_read.log; exit 1; }
+	$(VIEWS_CHECK) liberty --slow $(VIEWS_DIR)/$(TOP)_slow.lib --fast $(VIEWS_DIR)/$(TOP)_fast.lib \
+	  --readback $(VIEWS_LOGS)/liberty_read.log --clocks core_clk fab_clk \
+	  --unchecked $(foreach pattern,$(MODEL_UNCHECKED_INPUTS),'$(pattern)') >$@.new
+	mv $@.new $@
+
+# each mode's constraints with clocks propagated, read back in a fresh session
+$(VIEW_SDCS): $(VIEWS_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc $(VIEWS_SOURCE) $(VIEW_SPEF) \
+  flow/views_sdc.tcl flow/views_sdc_check.tcl flow/views_load.tcl $(VIEWS_COMMON)
+	$(call view_session,flow/views_sdc.tcl,sdc_$*,VIEW_SPEF=$(VIEW_SPEF) VIEW_MODE_SDC=$< VIEW_SDC=$@.new)
+	$(call view_session,flow/views_sdc_check.tcl,sdc_$*_read,VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$@.new)
+	grep '^VIEWS slack' $(VIEWS_LOGS)/sdc_$*.log >$(VIEWS_WORK)/sdc_$*_slack.txt
+	test $$(wc -l <$(VIEWS_WORK)/sdc_$*_slack.txt) -eq 4
+	grep '^VIEWS slack' $(VIEWS_LOGS)/sdc_$*_read.log | diff $(VIEWS_WORK)/sdc_$*_slack.txt - \
+	  || { echo "views: $@ gives other slacks than $<" >&2; exit 1; }
+	{ echo "views_check: sdc $*: PASS, the written SDC read alone gives the slacks of $<:"; \
+	  sed 's/^VIEWS /  /' $(VIEWS_WORK)/sdc_$*_slack.txt; } >$(VIEWS_CHECKS)/sdc_$*.txt
+	mv $@.new $@
+
+$(VIEWS_CHECKS)/sdc_%.txt: $(VIEWS_DIR)/$(TOP).%.sdc
+	@test -s $@ || { echo "views: $@ is missing, remove $< to check it again" >&2; exit 1; }
+
+# hand-off folder, from the views and the sign-off run in HANDOFF_SIGNOFF
+HANDOFF_DIR := build/handoff
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_IR := ir/*.log
+
+# The bus-plan check runs whatever its outcome, and its exit status goes
+# into the manifest.
+handoff: views
+	$(MAKE) --no-print-directory bus-plan CHECKS_DEF=$(VIEWS_DEF) >$(VIEWS_WORK)/bus_plan_check.txt 2>&1; \
+	  echo $$? >$(VIEWS_WORK)/bus_plan_status
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --top $(TOP) --flow-dir $(FLOW_DIR) \
+	  --views $(filter-out $(VIEW_GDS),$(VIEW_FILES)) $(VIEWS_DIR)/$(TOP).pins.csv --view-checks $(VIEWS_DIR)/checks.txt \
+	  --signoff $(HANDOFF_SIGNOFF) --modes $(VIEW_MODES) --corners $(HANDOFF_CORNERS) --ir '$(HANDOFF_IR)' \
+	  --bus-plan doc/bus_plan.rst --bus-plan-check $(VIEWS_WORK)/bus_plan_check.txt \
+	  --bus-plan-status $(VIEWS_WORK)/bus_plan_status --limits signoff/$(TOP).limits.toml \
+	  --scan-chains $(FLOW_DIR)/scan_chains.txt
+
+# Release: from a checkout without changes, the layout is rebuilt from
+# nothing, then the release sign-off, the own checks, the views and the
+# hand-off run, each whatever the others gave.
+RELEASE_CLEAN := $(SYNTH_DIR) $(STAMP_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(HANDOFF_DIR) build/signoff/$(TOP)
+
+release:
+	@test -z "$$(git status --porcelain)" \
+	  || { git status --short >&2; echo "release: the checkout has changes, so the release would match no commit" >&2; exit 1; }
+	rm -rf $(RELEASE_CLEAN)
+	$(MAKE) --no-print-directory final
+	signoff run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP); status=$$?; \
+	$(MAKE) --no-print-directory own-checks CHECKS_DEF=$(FLOW_DIR)/final.def BENCH_REPORT_DIR=build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=build/signoff/$(TOP) || status=1; \
+	echo "release: exit status $$status"; \
+	exit $$status
