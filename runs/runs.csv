@@ -5,3 +5,12 @@ place-1,d5a4193,global placement,123.5,0,,,,52555,12455
 route-1,none,detailed route,135.5,0,8.2,0,9,62060,13323
 signoff-1,5888bd1,whole sign-off,135.5,0,8.2,0,0,56121,13323
 ir-1,592eb78,power and drop checks,120.7,0,6.6,0,0,,
+hold-1a,none,global route and repair,92.1,0,10.0,0,,60194,
+hold-1b,none,global route and repair,97.0,0,10.0,0,,60179,
+hold-1c,none,global route and repair,105.2,0,10.1,0,,57481,
+hold-1d,none,global route and repair,129.1,0,10.1,0,,56965,
+hold-1e,none,global route and repair,134.8,0,10.1,0,,55164,
+bus-1,none,detailed route,114.8,0,10.0,0,440,59948,
+bus-2,none,detailed route,111.0,0,10.0,0,0,60175,
+flow-2,6aeffb7,detailed route,158.0,0,7.8,0,0,56670,
+flow-3,6e50b9e,detailed route,140.6,0,9.2,0,0,55188,
