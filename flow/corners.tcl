@@ -21,6 +21,20 @@ proc add_shift_mode {} {
   set_mode func
 }
 
+# Input and output delays count from the register whose clock arrives
+# nearest the mean, which the SDC picks when it is read. Read before the
+# wires are known, it picked a register up to 9 ps off the mean of the
+# routed tree, and hold at the ports then read better here than in
+# sign-off. Both modes' constraints are read again once the wires change.
+proc reread_constraints {} {
+  set_mode func
+  read_constraints $::func_sdc
+  if {[sta::find_scene shift_fast] ne "NULL"} {
+    read_sdc -mode shift $::shift_sdc
+  }
+  set_mode func
+}
+
 # worst and total slack at each corner, in ps
 proc report_corner_slacks {label} {
   set scenes {slow fast}

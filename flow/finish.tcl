@@ -26,6 +26,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+reread_constraints
 report_corner_slacks final
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
   > $reports_dir/final_paths.rpt

@@ -32,6 +32,7 @@ foreach {layer adjustment} $global_route_adjustments {
 }
 global_route -congestion_report_file $reports_dir/route_congestion.rpt
 estimate_parasitics -global_routing
+reread_constraints
 report_corner_slacks global_route
 
 # repair on global routes
