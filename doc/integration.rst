@@ -8,11 +8,13 @@ the system around the block must provide and what the top needs to place
 both instances and close timing and power around them. Ports and registers
 are in the interface description.
 
-Figures that name run views-1 (commit a3c5988) were measured on the routed
-database of that commit, by the flow's clock report, by ``make views`` and
-by a sign-off run of the timing and drop checks alone. Figures that rest on
-the register files' typical-only views or on the specification's macro
-powers are estimates.
+Figures that name run signoff-4 (commit 24dcc17) come from the whole
+sign-off run of that commit, which includes the flow's clock report, or
+from its routed database. The pin tables and the timing models' figures
+were taken by ``scripts/pin_table.py`` and ``make views`` on a database
+built from the same commit, whose DEF and GDS are identical to the run's.
+Figures that rest on the register files' typical-only views or on the
+specification's macro powers are estimates.
 
 Outline and placement
 ---------------------
@@ -52,7 +54,7 @@ DEF, and ``make views`` writes them with a list of every pin
 (``crx_ingress.pins.txt`` and ``crx_ingress.pins.csv``). Positions are pin
 centres in um from the die's lower left corner. Horizontal edges carry pins
 on M5 and M7, vertical edges on M4 and M6, and each pin touches the die
-edge. From run views-1 (commit a3c5988):
+edge. From run signoff-4 (commit 24dcc17):
 
 =====  ==============  ============  ====  ======  ===================
 Edge   Ports           Dir           Pins  Layers  Span (um)
@@ -80,7 +82,7 @@ data bits (``ctrl[0]`` is bit 256), even bits are on M5 and odd bits on M7.
 On each layer the bits follow in order at a step of 0.192 um, and skip the
 tracks under the block's M5 and M7 supply straps. Each row below is one
 such run, and ``scripts/pin_table.py`` fails where a bit's north and south
-places differ. From run views-1 (commit a3c5988):
+places differ. From run signoff-4 (commit 24dcc17):
 
 =====  =========  =========  ====  ============  ===========
 Layer  First bit  Last bit   Pins  First x (um)  Last x (um)
@@ -178,8 +180,8 @@ The top's tree must balance its clock leaves to these latencies, from the
 clock port to the block's registers. The flow's clock report
 (``make clock-report``) gives the late arrival at the slow corner and the
 early arrival at the fast corner, with the 5% derates and the SDC's
-``BUFx4_ASAP7_75t_L`` on the clock port, in ps. From run views-1
-(commit a3c5988):
+``BUFx4_ASAP7_75t_L`` on the clock port, in ps. From run signoff-4
+(commit 24dcc17):
 
 .. list-table::
    :header-rows: 1
@@ -192,45 +194,45 @@ early arrival at the fast corner, with the 5% derates and the SDC's
      - Skew
    * - ``core_clk``, 9,389 flip-flops
      - SS, late
-     - 239.6
-     - 253.0
-     - 293.7
-     - 54.2
+     - 242.9
+     - 264.5
+     - 289.8
+     - 46.9
    * - ``core_clk``, 9,389 flip-flops
      - FF, early
-     - 119.7
-     - 129.0
-     - 150.5
-     - 30.8
+     - 119.8
+     - 135.6
+     - 158.1
+     - 38.3
    * - ``core_clk``, 20 register files (estimate)
      - SS, late
-     - 291.9
-     - 299.8
-     - 305.9
-     - 14.0
+     - 206.5
+     - 223.5
+     - 237.8
+     - 31.3
    * - ``core_clk``, 20 register files (estimate)
      - FF, early
-     - 144.7
-     - 149.2
-     - 154.8
-     - 10.1
+     - 100.2
+     - 117.1
+     - 129.8
+     - 29.5
    * - ``fab_clk``, 79 flip-flops
      - SS, late
-     - 237.9
-     - 240.0
-     - 242.1
-     - 4.2
+     - 244.0
+     - 245.0
+     - 248.5
+     - 4.5
    * - ``fab_clk``, 79 flip-flops
      - FF, early
-     - 116.8
-     - 118.3
-     - 120.7
-     - 3.8
+     - 122.0
+     - 123.0
+     - 125.7
+     - 3.7
 
 The port budgets count from the registers on port paths. The sign-off
 run's clock check gives their mean arrival at each corner, midway between
 early and late, and the largest distance of one of them from that mean, in
-ps. From run views-1 (commit a3c5988):
+ps. From run signoff-4 (commit 24dcc17):
 
 .. list-table::
    :header-rows: 1
@@ -241,34 +243,34 @@ ps. From run views-1 (commit a3c5988):
      - Largest distance from the mean
    * - ``core_clk``, 1,846
      - SS
-     - 234.3
-     - 35.6
+     - 243.6
+     - 23.1
    * - ``core_clk``, 1,846
      - TT
-     - 175.5
-     - 28.2
+     - 182.4
+     - 22.1
    * - ``core_clk``, 1,846
      - FF
-     - 143.0
-     - 24.6
+     - 149.0
+     - 21.9
    * - ``fab_clk``, 73
      - SS
-     - 222.0
-     - 2.3
+     - 227.2
+     - 4.8
    * - ``fab_clk``, 73
      - TT
-     - 162.0
-     - 1.8
+     - 166.9
+     - 3.9
    * - ``fab_clk``, 73
      - FF
-     - 127.1
-     - 1.8
+     - 131.8
+     - 3.3
 
 The timing models carry the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of each clock pin. At zero input slew they give
-201.5 to 282.4 ps (``core_clk``) and 208.8 to 224.7 ps (``fab_clk``) at the
-slow corner, and 122.2 to 167.1 ps and 120.3 to 128.3 ps at the fast corner,
-from run views-1 (commit a3c5988).
+183.2 to 267.1 ps (``core_clk``) and 215.7 to 230.7 ps (``fab_clk``) at the
+slow corner, and 101.7 to 171.3 ps and 125.7 to 133.9 ps at the fast corner,
+from run signoff-4 (commit 24dcc17).
 
 Flow control
 ------------
@@ -354,7 +356,7 @@ Scan
      - 8, chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``
    * - chain lengths
      - 1,183 flip-flops (chains 0, 2, 4, 6) and 1,184 (chains 1, 3, 5, 7),
-       9,468 in all, from run views-1 (commit a3c5988)
+       9,468 in all, from run signoff-4 (commit 24dcc17)
    * - inversion
      - chains 0, 2, 4 and 6 reach ``scan_out`` inverted, because the scan
        flip-flops have only an inverted output
@@ -365,7 +367,9 @@ Scan
      - 100 MHz, with ``scan_en`` and ``scan_mode`` high and the tester's
        shift clock on both ``core_clk`` and ``fab_clk``
    * - ``scan_en``
-     - drives a tree of 528 buffers inside the block
+     - drives a tree of 533 buffers inside the block, 528 inserted with the
+       chains and 5 added by the slew repair after placement, from run
+       signoff-4 (commit 24dcc17)
 
 The order of every chain is in ``scan_chains.txt`` beside the views in the
 hand-off folder. ``scan_mode`` high
@@ -378,7 +382,7 @@ Power
 The block's supply pins are its M9 straps, 12 for each net, which the top's
 M9 straps must land on. M8 and M9 carry power only. Under the M9 pins the
 block has its own M8 straps, 1.6 um wide at a pitch of 10.8 um, which the
-LEF abstract does not show. From run views-1 (commit a3c5988):
+LEF abstract does not show. From run signoff-4 (commit 24dcc17):
 
 =======  ======  =====  ======  ==========  ==========  ===================  ================
 Pin      Use     Layer  Straps  Width (um)  Pitch (um)  First strap, x (um)  y (um)
@@ -388,13 +392,15 @@ Pin      Use     Layer  Straps  Width (um)  Pitch (um)  First strap, x (um)  y (
 =======  ======  =====  ======  ==========  ==========  ===================  ================
 
 The static drop was analysed at the typical corner (0.70 V) with the
-sustained workload's power of 167 mW, which counts the specification's
-3.0 mW for each 128x64 and 2.0 mW for each 64x64 register file, and with
-each net fed at its M9 pin straps over their whole length. The drops of the block and of the top's
-grid add up against the specification's 3% for each rail, so the top's
-grid, from its bumps to the block's M9 pins, may drop no more than the
-share that the block leaves. From run views-1 (commit a3c5988), as
-estimates:
+sustained workload's power of 167.1 mW, and with each net fed at its M9
+pin straps over their whole length. The power is an estimate, because it
+rests on the register files' typical-only views and counts the
+specification's 3.0 mW for each 128x64 and 2.0 mW for each 64x64 register
+file. The drops of the block and of the top's grid add, and together they
+must stay within the specification's 3% for each rail. The top's grid,
+from its bumps to the block's M9 pins, may therefore drop no more than the
+share that the block leaves. From the drop check of run signoff-4
+(commit 24dcc17), as estimates:
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +410,7 @@ estimates:
      - Left to the top
    * - VDD
      - 2.82% (19.8 mV)
-     - 0.18% (1.3 mV)
+     - 0.18% (1.2 mV)
    * - VSS
      - 2.01% (14.1 mV)
      - 0.99% (6.9 mV)

@@ -14,3 +14,7 @@ bus-1,none,detailed route,114.8,0,10.0,0,440,59948,
 bus-2,none,detailed route,111.0,0,10.0,0,0,60175,
 flow-2,6aeffb7,detailed route,158.0,0,7.8,0,0,56670,
 flow-3,6e50b9e,detailed route,140.6,0,9.2,0,0,55188,
+signoff-2,6aeffb7,whole sign-off,165.2,0,7.4,0,0,50606,12873
+signoff-3,38b61b1,whole sign-off,156.4,0,-1.2,0,0,49124,12780
+flow-4,24dcc17,detailed route,134.3,0,8.9,0,0,55111,
+signoff-4,24dcc17,whole sign-off,132.8,0,8.1,0,0,49047,12775
