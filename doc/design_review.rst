@@ -153,7 +153,7 @@ each row names the testbench run or flow run that covers it.
      - ``scan_en`` is left free in ``shift`` mode and timed from its port with
        the tester's input delay, at the 100 MHz shift clock. The flow repairs
        hold on its paths in that mode.
-     - sign-off timing in mode ``shift``, run ``signoff-2``
+     - sign-off timing in mode ``shift``, runs ``signoff-2`` and ``signoff-4``
    * - C2
      - low
      - A header-queue bank read enable held at 1 (response class, bank 2)

@@ -18,3 +18,4 @@ signoff-2,6aeffb7,whole sign-off,165.2,0,7.4,0,0,50606,12873
 signoff-3,38b61b1,whole sign-off,156.4,0,-1.2,0,0,49124,12780
 flow-4,24dcc17,detailed route,134.3,0,8.9,0,0,55111,
 signoff-4,24dcc17,whole sign-off,132.8,0,8.1,0,0,49047,12775
+release-1.0,929162c,release sign-off,132.8,0,8.1,0,0,49047,12775

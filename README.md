@@ -12,45 +12,65 @@ with 20 SRAM macros and a 32-entry hazard table.
 
 <img src="runs/final.png" width="280" alt="routed layout of crx_ingress">
 
-The picture is the routed layout of run `signoff-1` (commit `5888bd1`):
+The picture is the routed layout of run `signoff-4` (commit `24dcc17`):
 the parser on the west, three queue-bank stacks in the middle, the payload
 column and the egress strip on the east, and the two ring stations north
 and south of the queue stacks.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen and the whole flow runs
-from a clean checkout to GDS. In the first whole sign-off run, 27 checks
-passed, including timing at every corner in both modes, DRC, LVS,
-equivalence, gate-level simulation and crossings. The static IR drop
-failed there, and a denser grid has since brought it under 3% in a run of
-the power and drop checks alone (run record `ir-1`), which a whole run has
-not yet confirmed. The run record could not be compared because no run is
-recorded yet, and the project's bus-plan check failed on the buses' layer
-shares. These two items stand in `signoff/pending`.
+The block is **signed off**: `make signoff` of a clean checkout of commit
+`24dcc17` gave SIGNOFF PASS, with every check of the sign-off command
+passed (function, coverage, mutants, equivalence, crossings, timing in both
+modes at SS, TT and FF, clocks and port skew, slew and capacitance, power
+grid and static drop, DRC, LVS) and all of the project's own checks passed
+(scan shift through every chain, four-state reset simulation, SLVT share,
+bench latencies, bus plan as built, floorplan). That run is the run of
+record, and `runs/signoff.csv` holds its figures. Nothing stands in
+`signoff/pending`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.111 ns | +135.5 ps slack | signoff-1, 5888bd1 | met |
-| hold at SS and FF | 8 ps uncertainty | +25.7 ps at SS, +8.2 ps at FF | signoff-1, 5888bd1 | met |
-| fabric clock and shift mode | 2.0 ns, 10 ns | met at every corner | signoff-1, 5888bd1 | met |
-| ingress to egress | at most 10 cycles | 5 cycles | signoff-1 bench, 5888bd1 | met |
-| ring feedthrough | exactly 2 cycles | 2 cycles | signoff-1 bench, 5888bd1 | met |
-| input rate | at least 0.99 beats a cycle | 1.000 | signoff-1 bench, 5888bd1 | met |
-| header rate | at least 1.95 headers a cycle | 1.972 | signoff-1 bench, 5888bd1 | met |
-| hazard check, release and allocation | one cycle | one cycle, 16-cycle round trip | signoff-1 bench, 5888bd1 | met |
-| SLVT share | at most 25% of cells | 1.6% | signoff-1, 5888bd1 | met |
-| starting utilization | 46% | 45.9% (51.5% as routed) | place-1, signoff-1 | met |
-| cells as placed | about 50,000 | 56,121, of which 7,880 hold cells | signoff-1, 5888bd1 | 12% over the estimate |
-| static IR drop | at most 3% per rail | 2.82% VDD, 2.01% VSS with the denser grid (9.81% and 8.79% in signoff-1) | ir-1, power and drop checks only | met in a partial run |
-| bus plan as built | 90% on planned layers, stations within 10 um | 62%, 74%, 60%; stations within 1 um | signoff-1, 5888bd1 | open |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff-1, 5888bd1 | met |
-| coverage | 90% of lines and branches | 100%, 100% | signoff-1, 5888bd1 | met |
+| core clock, setup at SS | 1.111 ns, 25 ps uncertainty | +132.8 ps slack (TT +251.0, FF +312.8) | signoff-4, 24dcc17 | met |
+| hold at SS and FF | 8 ps uncertainty, slack at least 0 | +21.2 ps at SS, +8.9 ps at FF (`func`), +8.1 ps at FF (`shift`) | signoff-4, 24dcc17 | met |
+| fabric clock and shift mode | 2.0 ns, 10 ns | met at every corner, shift setup +4,762 ps | signoff-4, 24dcc17 | met |
+| port budgets and port-register skew | west 390, east 555, ring 610, AHB 900 ps | met; port registers within 24.7 ps of their mean arrival | signoff-4, 24dcc17 | met |
+| ingress to egress | at most 10 cycles | 5 cycles | signoff-4, 24dcc17 | met |
+| ring feedthrough | exactly 2 cycles | 2 cycles | signoff-4, 24dcc17 | met |
+| input rate | at least 0.99 beats a cycle | 1.000 | signoff-4, 24dcc17 | met |
+| header rate | at least 1.95 headers a cycle | 1.972 | signoff-4, 24dcc17 | met |
+| hazard check, release and allocation | one cycle | one cycle, 16-cycle retire round trip | signoff-4, 24dcc17 | met |
+| SLVT share | at most 25% of cells | 1.39% | signoff-4, 24dcc17 | met |
+| static IR drop | at most 3% per rail | 2.82% VDD, 2.01% VSS (estimates) | signoff-4, 24dcc17 | met |
+| outline | die 135.648 x 203.580 um, 1.5 tall to wide | 27,615.2 um2, 1.501 | signoff-4, 24dcc17 | met |
+| starting utilization | 46% | 45.9% at first placement, 50.0% as routed | signoff-4, 24dcc17 | met |
+| cells as placed | about 50,000 | 49,047 without taps and fill (55,111 with taps, 2,664 of them hold cells) | signoff-4, 24dcc17 | met |
+| bus plan as built | 90% on planned layers, stations within 10 um | 99.7% payload, 93.3% ring, 99.5% header channels; stations within 2.7 um | signoff-4, 24dcc17 | met |
+| DRC and LVS | no class of error beyond a stock block | 0 judged markers, LVS clean | signoff-4, 24dcc17 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff-4, 24dcc17 | met |
+| coverage | 90% of lines and branches | 100%, 100% | signoff-4, 24dcc17 | met |
 
-The outline is frozen with the RTL: die 135.648 x 203.580 um, core
-131.328 x 197.100 um, which gives 45.9% utilization at the first
-placement. Power and drop figures rest on the register files' typical-only
-views and the specification's macro powers, so they are estimates.
+Every figure in the table comes from run `signoff-4`, the whole
+`make signoff` of a clean checkout of commit `24dcc17`, and its own checks
+(run record `runs/signoff-4.rst`). The outline is frozen with the RTL: die
+135.648 x 203.580 um, core 131.328 x 197.100 um, which gives 45.9%
+utilization at the first placement. Power and drop figures rest on the
+register files' typical-only views and the specification's macro powers,
+so they are estimates.
+
+## Release
+
+Release 1.0 is commit `929162c`. `make release` of a clean checkout of that
+commit rebuilt the layout, gave SIGNOFF PASS in the release sign-off (29
+checks, the record among them), passed every own check, and built the
+hand-off views and the hand-off folder (run record `runs/release-1.0.rst`).
+The hand-off is what `make handoff` gathers in `build/handoff/`: the routed
+database, GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC for each mode,
+the sign-off timing and drop reports, the bus plan with its as-built check
+and the testbench's latency measurements. The integration notes
+(`doc/integration.rst`) list each view and what a top needs to place the
+two instances. The block's own static drop leaves 0.18% of the 3% on VDD to
+the top's grid, which the integration notes give as an estimate.
 
 ## Building and testing
 
@@ -63,19 +83,25 @@ testbench, its coverage and its mutants under the sign-off command,
 synthesizes, proves the netlist equal to the RTL, runs the flow through
 global placement with its floorplan check, proves the placed netlist equal
 to the RTL, and runs the early constraint check on the placed layout. It
-takes about eleven minutes on 8 cores. `make signoff` rebuilds the layout
-to GDS from a clean checkout (about five minutes), runs the whole sign-off
-command and then the project's own checks (scan shift simulation, four-state
-reset simulation, SLVT share, bench latencies, bus plan), in about 50
-minutes. `make model` runs the protocol models outside CI.
+takes about ten minutes on 8 cores.
+
+| Target | What it does |
+|---|---|
+| `make ci` | the CI steps above |
+| `make signoff` | rebuilds the layout to GDS (about five minutes), runs the whole sign-off command and the project's own checks (scan shift simulation, four-state reset simulation, SLVT share, bench latencies, bus plan as built, floorplan, clock report), in about 50 minutes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make model` | the protocol models, outside CI |
+| `make views` | the hand-off views of the routed layout (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC for each mode), each read back and checked |
+| `make handoff` | gathers the routed database, the views, the sign-off timing and drop reports, the bus plan with its as-built check and the bench latencies in `build/handoff/` |
+| `make release` | from a checkout without changes, rebuilds everything, runs the release sign-off, the own checks, the views and the hand-off |
+| `make hold-report`, `make clock-report` | hold cells by endpoint class, clock arrival and skew, of the routed layout |
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts
-(`FLOW_HOME`), OpenROAD, Verilator, Python 3, and the `signoff` command,
-which is the project's sign-off. The in-house tools for synthesis, layout,
-simulation and equivalence, with their versions and the step each one runs,
-are described in [tools/README.rst](tools/README.rst). `build/` holds every
-result and can be removed at any time: `make` rebuilds it from the
-committed files.
+(`FLOW_HOME`), OpenROAD, KLayout, Verilator, Python 3, and the `signoff`
+command, which is the project's sign-off. The in-house tools for synthesis,
+layout, simulation and equivalence, with their versions and the step each
+one runs, are described in [tools/README.rst](tools/README.rst). `build/`
+holds every result and can be removed at any time: `make` rebuilds it from
+the committed files.
 
 ## Layout of the repository
 
@@ -86,9 +112,9 @@ committed files.
 | `model/` | reference model, which also generates `tests/cases/` |
 | `formal/` | protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, pins, scan, placement, clock tree, routing and GDS stages |
-| `scripts/` | checks of the project's own |
+| `flow/` | floorplan, power grid, pins, scan, placement, clock tree, routing, GDS and hand-off view stages |
+| `scripts/` | checks of the project's own and the scripts around the flow |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, microarchitecture, integration notes, design review, bus plan, protocol models |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, the sign-off record and the layout picture |
 | `tools/` | everything that names the in-house tools |
