@@ -4,6 +4,7 @@
     "rtl/crx_pkg.sv",
     "rtl/crx_sync.sv",
     "rtl/crx_reset_sync.sv",
+    "rtl/crx_clock_gate.sv",
     "rtl/crx_sram_64x64.sv",
     "rtl/crx_sram_128x64.sv",
     "rtl/crx_tlp_rx.sv",

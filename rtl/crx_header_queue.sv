@@ -1,6 +1,7 @@
 module crx_header_queue (
     input  logic             clk,
     input  logic             logic_reset,
+    input  logic             test_enable,
 
     input  logic [2:0]       enq_count,
     input  logic [3:0][63:0] enq_header,
@@ -87,6 +88,7 @@ module crx_header_queue (
 
     crx_sram_64x64 u_bank (
         .clk          (clk),
+        .test_enable  (test_enable),
         .write_enable (write_enable),
         .write_address(write_address),
         .write_data   (enq_header[slot]),

@@ -241,6 +241,7 @@ module crx_ingress #(
   crx_header_queue u_queue_req (
       .clk        (core_clk),
       .logic_reset(logic_reset),
+      .test_enable(scan_en),
       .enq_count  (enq_req_count),
       .enq_header (enq_req_header),
       .queue_room (queue_req_room),
@@ -252,6 +253,7 @@ module crx_ingress #(
   crx_header_queue u_queue_snp (
       .clk        (core_clk),
       .logic_reset(logic_reset),
+      .test_enable(scan_en),
       .enq_count  (enq_snp_count),
       .enq_header (enq_snp_header),
       .queue_room (queue_snp_room),
@@ -263,6 +265,7 @@ module crx_ingress #(
   crx_header_queue u_queue_rsp (
       .clk        (core_clk),
       .logic_reset(logic_reset),
+      .test_enable(scan_en),
       .enq_count  (enq_rsp_count),
       .enq_header (enq_rsp_header),
       .queue_room (queue_rsp_room),
@@ -274,6 +277,7 @@ module crx_ingress #(
   crx_payload_buffer u_payload (
       .clk             (core_clk),
       .logic_reset     (logic_reset),
+      .test_enable     (scan_en),
       .pld_write       (pld_write),
       .pld_write_region(pld_write_region),
       .pld_write_data  (pld_write_data),

@@ -1,6 +1,7 @@
 module crx_payload_buffer (
     input  logic         clk,
     input  logic         logic_reset,
+    input  logic         test_enable,
 
     input  logic         pld_write,
     input  logic         pld_write_region,
@@ -93,6 +94,7 @@ module crx_payload_buffer (
   for (genvar s = 0; s < QWORDS; s++) begin : g_slice
     crx_sram_128x64 u_slice (
         .clk          (clk),
+        .test_enable  (test_enable),
         .write_enable (write_valid),
         .write_address(write_slot),
         .write_data   (write_data[64*s+:64]),

@@ -176,19 +176,20 @@ def model(name, cell):
     return "\n".join(lines) + "\n"
 
 
-def used_masters(netlist, module_pattern):
+def used_masters(netlists, module_pattern):
     masters = set()
-    with open(netlist) as text:
-        for line in text:
-            match = re.match(r"\s*(\S+)\s+\S+\s*\(", line)
-            if match and re.fullmatch(module_pattern, match.group(1)):
-                masters.add(match.group(1))
+    for netlist in netlists:
+        with open(netlist) as text:
+            for line in text:
+                match = re.match(r"\s*(\S+)\s+\S+\s*\(", line)
+                if match and re.fullmatch(module_pattern, match.group(1)):
+                    masters.add(match.group(1))
     return masters
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--cells", default=r".*_ASAP7_75t_\w+", help="pattern of standard cell masters")
     parser.add_argument("--physical", default=r"(TAPCELL|FILLER|DECAP)\w*", help="cells without logic")
@@ -197,7 +198,7 @@ def main():
 
     wanted = used_masters(arguments.netlist, arguments.cells)
     if not wanted:
-        sys.exit(f"cell models: no standard cell found in {arguments.netlist}")
+        sys.exit(f"cell models: no standard cell found in {' '.join(arguments.netlist)}")
     cells = {}
     for path in arguments.liberty:
         read_liberty(path, wanted, cells)

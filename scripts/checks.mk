@@ -44,7 +44,8 @@ scan-sim: checks-def
 xsim:
 	rm -rf $(CHECKS_DIR)/xsim
 	mkdir -p $(CHECKS_DIR)/xsim
-	$(call rtl_sim,crx_xreset_tb,$(RTL_FILES) $(MACRO_MODELS) tb/crx_xreset_tb.sv) >$(CHECKS_DIR)/xsim/sim.log 2>&1; \
+	$(PYTHON) scripts/cell_models.py --netlist $(RTL_FILES) --liberty $(CHECK_CELL_LIBS) --output $(CHECKS_DIR)/xsim/cells.v
+	$(call rtl_sim,crx_xreset_tb,$(RTL_FILES) $(CHECKS_DIR)/xsim/cells.v $(MACRO_MODELS) tb/crx_xreset_tb.sv) >$(CHECKS_DIR)/xsim/sim.log 2>&1; \
 	  status=$$?; grep '^xreset' $(CHECKS_DIR)/xsim/sim.log; \
 	  test $$status -eq 0 && grep -q '^xreset: PASS' $(CHECKS_DIR)/xsim/sim.log \
 	  || { tail -n 20 $(CHECKS_DIR)/xsim/sim.log; echo "xsim: failed" >&2; exit 1; }
