@@ -74,9 +74,14 @@ SIM_TOP ?= $(BENCH_TOP)
 .PHONY: sim
 sim: build/sim/$(SIM_TEST).$(SIM_SEED).log
 
-build/sim/$(SIM_TEST).$(SIM_SEED).log: $(STAMP_DIR)/bench.sha256
+# the kit's cells that the RTL instantiates get models from their Liberty
+build/sim/cells.v: $(RTL_FILES) scripts/cell_models.py
 	mkdir -p $(@D)
-	$(POPPY) sim $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) +test=$(SIM_TEST) >$@.new 2>&1 \
+	$(PYTHON) scripts/cell_models.py --netlist $(RTL_FILES) --liberty $(call cell_libs,L) --output $@
+
+build/sim/$(SIM_TEST).$(SIM_SEED).log: $(STAMP_DIR)/bench.sha256 build/sim/cells.v
+	mkdir -p $(@D)
+	$(POPPY) sim $(RTL_FILES) build/sim/cells.v $(MACRO_MODELS) $(BENCH_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) +test=$(SIM_TEST) >$@.new 2>&1 \
 	  || { tail -n 20 $@.new; exit 1; }
 	mv $@.new $@
 
