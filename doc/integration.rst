@@ -418,12 +418,12 @@ share that the block leaves. From the drop check of run signoff-4
 Keep-outs and routing blockages
 -------------------------------
 
-* The LEF abstract obstructs M1 to M7 over the whole outline, so the top
+* The LEF abstract obstructs M1 to M8 over the whole outline, so the top
   routes no signal across the block. Each pin is reached from outside its
   edge, on the pin's own layer.
-* The top places no M8 shape over the outline, because the block's M8
-  straps lie there and the abstract leaves M8 open. Its M9 over the outline
-  consists of straps on the block's M9 pins and nothing else.
+* The M8 obstruction covers the block's own M8 straps, and M9 carries only
+  the supply pins. The top's M9 over the outline consists of straps on the
+  block's M9 pins and nothing else.
 * The register files have no layout in the GDS, which holds them as empty
   cells (``fakeregfile_64x64``, ``fakeregfile_128x64``). Their layout must
   be merged at the top before DRC and LVS of the chip.
@@ -490,8 +490,9 @@ The kit's extraction rules hold one model, so one SPEF serves the slow and
 the fast corner, as in sign-off.
 
 ``make views`` checks each view against the routed DEF: the abstract as a
-fresh session reads it (size, every pin's layer and shape, supply pins,
-obstructions), both timing models (every port, a clock arc at each output,
+fresh session reads it (size, every pin's layer and shape, supply pins, and
+an obstruction over the whole outline on every routing layer under the M9
+supply pins and on no other), both timing models (every port, a clock arc at each output,
 each delay faster at the fast corner), the ports of both netlists and the
 SPEF, the GDS's top cell and outline, and each written SDC, which read
 alone must give the same worst slacks as the committed one. The results

@@ -8,7 +8,7 @@ VIEWS_COMMON := flow/settings.tcl flow/load.tcl
 VIEWS_ENV = RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_REPORTS)
 VIEWS_CHECK = $(PYTHON) scripts/views_check.py --def $(VIEWS_DEF) --cell $(TOP)
 
-OBSTRUCTION_LAYERS := M1 M2 M3 M4 M5 M6 M7
+OBSTRUCTION_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8
 SUPPLY_PIN_LAYER := M9
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
@@ -60,8 +60,7 @@ $(VIEW_LEF): $(VIEWS_SOURCE) flow/views_abstract.tcl flow/views_lef_check.tcl sc
 	VIEW_LEF=$@.new VIEW_LEF_DUMP=$(VIEWS_WORK)/abstract_read.txt \
 	  $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit flow/views_lef_check.tcl >$(VIEWS_LOGS)/abstract_read.log 2>&1 \
 	  || { tail -n 20 $(VIEWS_LOGS)/abstract_read.log; exit 1; }
-	$(VIEWS_CHECK) lef --dump $(VIEWS_WORK)/abstract_read.txt --layers $(OBSTRUCTION_LAYERS) \
-	  --supply-layer $(SUPPLY_PIN_LAYER) >$(VIEWS_CHECKS)/lef.txt
+	$(VIEWS_CHECK) lef --dump $(VIEWS_WORK)/abstract_read.txt --supply-layer $(SUPPLY_PIN_LAYER) >$(VIEWS_CHECKS)/lef.txt
 	mv $@.new $@
 
 $(VIEWS_CHECKS)/lef.txt: $(VIEW_LEF)

@@ -15,6 +15,11 @@ proc um {dbu} {
 }
 
 set file [open $::env(VIEW_LEF_DUMP) w]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    puts $file "routing [$layer getName] [$layer getRoutingLevel]"
+  }
+}
 puts $file "class [$master getType]"
 puts $file "size [um [$master getWidth]] [um [$master getHeight]]"
 foreach mterm [$master getMTerms] {

@@ -26,11 +26,13 @@ def same_box(a, b):
 def check_lef(arguments):
     die, pins = read_pins(arguments.def_path)
     width, height = die[2] - die[0], die[3] - die[1]
-    read = {"class": None, "size": None, "pins": {}, "obstructions": []}
+    read = {"routing": [], "class": None, "size": None, "pins": {}, "obstructions": []}
     with open(arguments.dump) as dump:
         for line in dump:
             words = line.split()
-            if words[0] == "class":
+            if words[0] == "routing":
+                read["routing"].append((int(words[2]), words[1]))
+            elif words[0] == "class":
                 read["class"] = words[1]
             elif words[0] == "size":
                 read["size"] = (float(words[1]), float(words[2]))
@@ -70,15 +72,24 @@ def check_lef(arguments):
     if supplies == 0:
         raise Failure("the abstract has no supply pins")
 
+    # every routing layer under the supply pins holds the block's wires or straps, so each is closed
+    routing = [name for _, name in sorted(read["routing"])]
+    if arguments.supply_layer not in routing:
+        raise Failure(f"the technology read with the abstract has no routing layer {arguments.supply_layer}")
+    closed = routing[:routing.index(arguments.supply_layer)]
     layers = {box[0] for box in read["obstructions"]}
-    if layers != set(arguments.layers):
-        raise Failure(f"obstructions on {sorted(layers)}, expected {arguments.layers}")
-    for layer in arguments.layers:
+    if layers != set(closed):
+        raise Failure(f"obstructions on {' '.join(sorted(layers))}; every routing layer under the "
+                      f"{arguments.supply_layer} supply pins must be closed and no other: "
+                      f"missing {' '.join(name for name in closed if name not in layers) or 'none'}, "
+                      f"extra {' '.join(sorted(layers - set(closed))) or 'none'}")
+    for layer in closed:
         boxes = [box for box in read["obstructions"] if box[0] == layer]
         if not any(same_box(box, (layer, *die)) for box in boxes):
             raise Failure(f"the obstruction on {layer} does not cover the die")
     print(f"views_check: lef: PASS, {width:.3f} x {height:.3f} um, {len(signal_pins(pins))} signal pins and "
-          f"{supplies} supply straps equal the DEF's, die-wide obstructions on {' '.join(arguments.layers)} only")
+          f"{supplies} supply straps equal the DEF's, die-wide obstructions on {' '.join(closed)}, "
+          f"none on {' '.join(routing[len(closed):])}")
 
 
 LIBERTY_PIN = re.compile(r'^\s*pin\("?([^")]+)"?\)\s*\{', re.M)
@@ -267,8 +278,7 @@ def main():
 
     lef = views.add_parser("lef")
     lef.add_argument("--dump", required=True, help="the abstract as a fresh OpenROAD session read it")
-    lef.add_argument("--layers", nargs="+", required=True, help="layers that must carry die-wide obstructions")
-    lef.add_argument("--supply-layer", required=True)
+    lef.add_argument("--supply-layer", required=True, help="layer of the supply pins; every routing layer under it must be closed")
 
     liberty = views.add_parser("liberty")
     liberty.add_argument("--slow", required=True)

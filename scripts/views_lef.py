@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Trim the router's abstract of the block to the obstructions that the top
-must see: the signal layers only. Implant layers are no concern of the top,
-and on the supply layers the block shows only its supply pins."""
+must see: the signal layers and the layer of the block's own straps under
+its supply pins. Implant layers are no concern of the top, and on the
+supply-pin layer the block shows only its supply pins."""
 
 import argparse
 import sys
