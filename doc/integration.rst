@@ -455,6 +455,12 @@ sources in ``MANIFEST.txt``.
    * - timing model
      - ``crx_ingress_fast.lib``
      - ``func``, FF (0.77 V, 0 C)
+   * - timing model
+     - ``crx_ingress_shift_slow.lib``
+     - ``shift``, SS (0.63 V, 100 C)
+   * - timing model
+     - ``crx_ingress_shift_fast.lib``
+     - ``shift``, FF (0.77 V, 0 C)
    * - netlist
      - ``crx_ingress.v``
      - every corner, without supply ports
@@ -478,13 +484,21 @@ Each timing model is written in a session of its own, with only that
 corner's libraries loaded, because a model written with both corners loaded
 can take the slow clock-to-output at the fast corner and hide hold misses
 at the top. The register files have one typical view, which both corners
-read, with the SDC's 10% derate on them. The models are written from the
-``func`` SDC without its ``set_driving_cell``, so that a driver on the
-clock port is not counted into every arc. The exceptions between the two
-clocks are left out of the models, which can make them tighter than the
-block's own timing, and the models carry no check on ``scan_en``, ``scan_mode`` and the inputs
-that no register reads. The ``shift`` mode has no model: the top times it
-on the netlist, the SPEF and ``crx_ingress.shift.sdc``.
+read, with the SDC's 10% derate on them. Each mode's models are written
+from that mode's SDC without its ``set_driving_cell``, so that a driver on
+the clock port is not counted into every arc. Every model holds the cell
+``crx_ingress`` in a library of its file's name (``crx_ingress_shift_slow``
+and so on), so a top reads at each corner the model of the mode that it
+times.
+
+The exceptions between the two clocks are left out of the ``func`` models,
+which can make them tighter than the block's own timing. The ``shift``
+models time both clock ports on the shift clock with ``scan_en`` free, so
+they check ``scan_en`` against both clocks and ``core_rst_n`` for hold as
+well. Neither mode's models carry a check on the inputs that no register
+reads (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and
+``ahb_hwdata[31:24]``) or on those that the mode holds by case analysis
+(``scan_en`` and ``scan_mode`` in ``func``, ``scan_mode`` in ``shift``).
 
 The kit's extraction rules hold one model, so one SPEF serves the slow and
 the fast corner, as in sign-off.
@@ -492,8 +506,9 @@ the fast corner, as in sign-off.
 ``make views`` checks each view against the routed DEF: the abstract as a
 fresh session reads it (size, every pin's layer and shape, supply pins, and
 an obstruction over the whole outline on every routing layer under the M9
-supply pins and on no other), both timing models (every port, a clock arc at each output,
-each delay faster at the fast corner), the ports of both netlists and the
+supply pins and on no other), each mode's timing models (every port, a
+clock arc at each output, a setup check at every input but those listed
+above, each delay faster at the fast corner), the ports of both netlists and the
 SPEF, the GDS's top cell and outline, and each written SDC, which read
 alone must give the same worst slacks as the committed one. The results
 are in ``checks.txt`` beside the views.

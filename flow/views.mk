@@ -15,20 +15,25 @@ VIEW_MODES := func shift
 
 VIEW_GDS := $(VIEWS_DIR)/$(TOP).gds
 VIEW_LEF := $(VIEWS_DIR)/$(TOP).lef
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
-VIEW_MODEL_SDC := $(VIEWS_DIR)/$(TOP).func.model.sdc
+# the functional models keep the names of the first release, the others carry their mode
+view_lib = $(VIEWS_DIR)/$(TOP)$(if $(filter-out func,$(1)),_$(1))_$(2).lib
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(mode),$(corner))))
+VIEW_MODEL_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).model.sdc)
 VIEW_NETLIST := $(VIEWS_DIR)/$(TOP).v
 VIEW_PG_NETLIST := $(VIEWS_DIR)/$(TOP).pg.v
 VIEW_SPEF := $(VIEWS_DIR)/$(TOP).spef
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
 VIEW_PINS := $(VIEWS_DIR)/$(TOP).pins.txt
 VIEW_FILES := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_NETLIST) $(VIEW_PG_NETLIST) $(VIEW_SPEF) $(VIEW_SDCS) $(VIEW_PINS)
-VIEW_CHECK_FILES := $(addprefix $(VIEWS_CHECKS)/,gds.txt lef.txt liberty.txt netlist.txt spef.txt \
-  $(foreach mode,$(VIEW_MODES),sdc_$(mode).txt))
+VIEW_CHECK_FILES := $(addprefix $(VIEWS_CHECKS)/,gds.txt lef.txt $(foreach mode,$(VIEW_MODES),liberty_$(mode).txt) \
+  netlist.txt spef.txt $(foreach mode,$(VIEW_MODES),sdc_$(mode).txt))
 
-# The functional model has no check on inputs that case analysis holds or
-# that no register reads.
-MODEL_UNCHECKED_INPUTS := scan_en scan_mode ahb_hburst* ahb_hprot* ahb_hwdata* ahb_htrans*
+# A mode's timing model has no check on inputs that case analysis holds in
+# that mode (scan_en and scan_mode in func, scan_mode in shift) or that no
+# register reads (ahb_hburst, ahb_hprot, ahb_htrans[0], ahb_hwdata[31:24]).
+MODEL_UNREAD_INPUTS := ahb_hburst* ahb_hprot* ahb_htrans[0] $(foreach bit,24 25 26 27 28 29 30 31,ahb_hwdata[$(bit)])
+MODEL_UNCHECKED_INPUTS_func := scan_en scan_mode $(MODEL_UNREAD_INPUTS)
+MODEL_UNCHECKED_INPUTS_shift := scan_mode $(MODEL_UNREAD_INPUTS)
 
 views: $(VIEWS_DIR)/checks.txt
 	@cat $<
@@ -89,22 +94,31 @@ $(VIEWS_CHECKS)/spef.txt: $(VIEW_SPEF) scripts/views_check.py scripts/pin_table.
 	$(VIEWS_CHECK) spef --spef $< >$@.new
 	mv $@.new $@
 
-# timing models, one session a corner, from the functional SDC without drivers
-$(VIEW_MODEL_SDC): $(SDC_FUNC) scripts/views_sdc.py
+# timing models, one session a mode and corner, from the mode's SDC without drivers
+$(VIEW_MODEL_SDCS): $(VIEWS_DIR)/$(TOP).%.model.sdc: constraints/$(TOP).%.sdc scripts/views_sdc.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/views_sdc.py $< $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_SOURCE) $(VIEW_SPEF) $(VIEW_MODEL_SDC) flow/views_model.tcl $(VIEWS_COMMON)
-	$(call view_session,flow/views_model.tcl,model_$*,VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_LIB=$@)
-	@test -s $@
+# $(call view_model,MODE,CORNER)
+define view_model
+$(call view_lib,$(1),$(2)): $(VIEWS_SOURCE) $(VIEW_SPEF) $(VIEWS_DIR)/$(TOP).$(1).model.sdc flow/views_model.tcl $(VIEWS_COMMON)
+	$$(call view_session,flow/views_model.tcl,model_$(1)_$(2),VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEWS_DIR)/$(TOP).$(1).model.sdc VIEW_LIB=$$@)
+	@test -s $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 
-$(VIEWS_CHECKS)/liberty.txt: $(VIEW_LIBS) $(VIEWS_DEF) flow/views_lib_check.tcl scripts/views_check.py scripts/pin_table.py
-	VIEW_LIBS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEWS_DIR)/$(TOP)_$(corner).lib)" \
-	  $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit flow/views_lib_check.tcl >$(VIEWS_LOGS)/liberty_read.log 2>&1 \
-	  || { tail -n 20 $(VIEWS_LOGS)/liberty_read.log; exit 1; }
-	$(VIEWS_CHECK) liberty --slow $(VIEWS_DIR)/$(TOP)_slow.lib --fast $(VIEWS_DIR)/$(TOP)_fast.lib \
-	  --readback $(VIEWS_LOGS)/liberty_read.log --clocks core_clk fab_clk \
-	  --unchecked $(foreach pattern,$(MODEL_UNCHECKED_INPUTS),'$(pattern)') >$@.new
+# every model as a fresh session reads it, then each mode's pair against the DEF
+$(VIEWS_LOGS)/liberty_read.log: $(VIEW_LIBS) flow/views_lib_check.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	VIEW_LIBS="$(VIEW_LIBS)" $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit flow/views_lib_check.tcl >$@.new 2>&1 \
+	  || { tail -n 20 $@.new; exit 1; }
+	mv $@.new $@
+
+$(VIEWS_CHECKS)/liberty_%.txt: $(VIEWS_LOGS)/liberty_read.log $(VIEWS_DEF) scripts/views_check.py scripts/pin_table.py
+	@mkdir -p $(@D)
+	$(VIEWS_CHECK) liberty --mode $* --slow $(call view_lib,$*,slow) --fast $(call view_lib,$*,fast) \
+	  --readback $< --clocks core_clk fab_clk \
+	  --unchecked $(foreach pattern,$(MODEL_UNCHECKED_INPUTS_$*),'$(pattern)') >$@.new
 	mv $@.new $@
 
 # each mode's constraints with clocks propagated, read back in a fresh session

@@ -17,4 +17,6 @@ read_constraints $::env(VIEW_SDC)
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_LIB)
+# the library takes the file's name, which tells the mode and corner apart
+set library [file rootname [file tail $::env(VIEW_LIB)]]
+write_timing_model -library_name $library -cell_name $design $::env(VIEW_LIB)

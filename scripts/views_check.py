@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold each hand-off view to the routed DEF that it was built from: the
-abstract as OpenROAD read it back, the two timing models, the netlists, the
-SPEF and the GDS. Each subcommand prints what it compared and exits 1 on
+abstract as OpenROAD read it back, each mode's timing models, the netlists,
+the SPEF and the GDS. Each subcommand prints what it compared and exits 1 on
 the first view that disagrees."""
 
 import argparse
@@ -124,7 +124,13 @@ def liberty_cell(path, cell):
     return header, pins
 
 
+def port_matches(name, pattern):
+    """Match with * and ?, and brackets taken literally as in bit names."""
+    return fnmatch.fnmatchcase(name, pattern.replace("[", "[[]"))
+
+
 def check_liberty(arguments):
+    mode = arguments.mode
     _, pins = read_pins(arguments.def_path)
     ports = signal_pins(pins)
     counts = {}
@@ -154,10 +160,13 @@ def check_liberty(arguments):
                     raise Failure(f"{path}: output {name} has no arc from a clock")
             elif not kinds & {"setup_rising", "setup_falling", "recovery_rising"}:
                 unchecked.append(name)
-        stray = [name for name in unchecked if not any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.unchecked)]
+        stray = [name for name in unchecked if not any(port_matches(name, pattern) for pattern in arguments.unchecked)]
         if stray:
             raise Failure(f"{path}: inputs with no setup check that are not expected: {stray[:8]}")
-        print(f"views_check: liberty {corner}: {len(ports)} pins, {len(unchecked)} inputs without checks "
+        unused = [pattern for pattern in arguments.unchecked if not any(port_matches(name, pattern) for name in unchecked)]
+        if unused:
+            raise Failure(f"{path}: {unused} match no input without a setup check, so the expected list is out of date")
+        print(f"views_check: liberty {mode} {corner}: {len(ports)} pins, {len(unchecked)} inputs without checks "
               f"(all expected), nom_voltage {header.get('nom_voltage')} V, nom_temperature {header.get('nom_temperature')} C")
 
     slow, fast = models["slow"][1], models["fast"][1]
@@ -178,9 +187,9 @@ def check_liberty(arguments):
     for corner, cell in (("slow", slow), ("fast", fast)):
         for clock in arguments.clocks:
             values = {arc[0]: arc[3] for arc in cell[clock]["arcs"] if arc[0].endswith("clock_tree_path")}
-            print(f"views_check: liberty {corner}: {clock} clock tree path {values['min_clock_tree_path']:.1f} "
+            print(f"views_check: liberty {mode} {corner}: {clock} clock tree path {values['min_clock_tree_path']:.1f} "
                   f"to {values['max_clock_tree_path']:.1f} ps at zero input slew")
-    print(f"views_check: liberty: PASS, {compared} delay arcs each faster at the fast corner than at the slow one")
+    print(f"views_check: liberty {mode}: PASS, {compared} delay arcs each faster at the fast corner than at the slow one")
 
 
 VERILOG_PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", re.M)
@@ -281,11 +290,12 @@ def main():
     lef.add_argument("--supply-layer", required=True, help="layer of the supply pins; every routing layer under it must be closed")
 
     liberty = views.add_parser("liberty")
+    liberty.add_argument("--mode", required=True, help="the mode whose constraints made both models")
     liberty.add_argument("--slow", required=True)
     liberty.add_argument("--fast", required=True)
-    liberty.add_argument("--readback", required=True, help="log of the OpenROAD session that read both models")
+    liberty.add_argument("--readback", required=True, help="log of the OpenROAD session that read the models")
     liberty.add_argument("--clocks", nargs="+", required=True)
-    liberty.add_argument("--unchecked", nargs="*", default=[], help="inputs that may have no setup check")
+    liberty.add_argument("--unchecked", nargs="*", default=[], help="inputs that may have no setup check, with * and ? as wildcards")
 
     netlist = views.add_parser("netlist")
     netlist.add_argument("--netlist", required=True)
