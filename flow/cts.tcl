@@ -9,11 +9,12 @@ set_dont_use $slvt_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set cells_before [llength [[block] getInsts]]
 
-# The tree builder would put the macros on a tree of their own and clock
-# them well before the flip-flops. Their clock pins are taken off the
-# source nets here, and once the tree stands each macro gets a buffer of
-# its own on the input of the nearest leaf buffer. A macro clock pin is
-# 25 fF, too much to hang on a leaf net directly.
+# Each macro clock pin is driven by a clock gate of its own. The tree
+# builder would put those gates on a tree of their own and clock the macros
+# well before the flip-flops, so their clock pins are taken off the source
+# nets here. Once the tree stands, each gate is hung on the net a few levels
+# above the nearest leaf buffer, which gives the macros about the leaf
+# arrival through the gate's own delay.
 set clock_source_nets {}
 foreach clock [all_clocks] {
   foreach pin [get_property $clock sources] {
@@ -27,18 +28,48 @@ set register_names {}
 foreach register [all_registers -edge_triggered] {
   dict set register_names [[sta::sta_to_db_inst $register] getName] 1
 }
-set macro_clock_pins {}
-set macro_clock_sources {}
+
+proc drives_macro {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set db [ord::get_db]
+set macro_gate_master [$db findMaster $macro_clock_gate]
+set macro_gates {}
 foreach net $clock_source_nets {
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      dict lappend macro_clock_pins [$iterm getInst] $iterm
-      dict set macro_clock_sources [$iterm getInst] [$net getName]
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [drives_macro $inst]} {
+      $inst swapMaster $macro_gate_master
+      dict set macro_gates $inst [$net getName]
       $iterm disconnect
     }
   }
 }
-puts "FLOW macros held off the tree: [dict size $macro_clock_pins]"
+puts "FLOW macro clock gates held off the tree: [dict size $macro_gates]"
+
+# each gate beside its macro's clock pin
+dict for {gate source} $macro_gates {
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set pin_box [$load getBBox]
+      set side [expr {[[$load getInst] getOrient] eq "MY" ? 2.0 : -2.0}]
+    }
+  }
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 + [dbu $side] - [[$gate getMaster] getWidth] / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
 
 # Every data input gets a buffer of its own at the port. Sign-off wants
 # one wherever an input meets logic (the AHB address phase, the resets),
@@ -105,42 +136,40 @@ dict for {source leaves} $leaf_buffers {
   puts "FLOW ungated leaf buffers of $source: [llength $leaves]"
 }
 
-# macros onto the register tree
-set macro_buffers 0
-dict for {macro iterms} $macro_clock_pins {
-  set box [[lindex $iterms 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  set best 0
-  foreach leaf [dict get $leaf_buffers [dict get $macro_clock_sources $macro]] {
-    lassign [$leaf getLocation] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
-    }
-  }
-  set feed [[$nearest findITerm A] getNet]
-  for {set level 0} {$level < $macro_clock_levels_up} {incr level} {
+# macro clock gates onto the register tree, each on the nearest driver of
+# the nets a few levels above the leaves, so that its clock wire is short
+proc feed_net {leaf levels} {
+  set feed [[$leaf findITerm A] getNet]
+  for {set level 0} {$level < $levels} {incr level} {
     set driver [$feed getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set feed [[[$driver getInst] findITerm A] getNet]
   }
-  set pins {}
-  foreach iterm $iterms {
-    $iterm connect $feed
-    lappend pins [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
-  }
-  set side [expr {[$macro getOrient] eq "MY" ? 2.0 : -2.0}]
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pins \
-    -buffer_name macro_clock_buffer -net_name macro_clock \
-    -location [list [expr {[microns $x] + $side}] [microns $y]]
-  incr macro_buffers
+  return $feed
 }
-puts "FLOW macro clock buffers: $macro_buffers"
+
+dict for {gate source} $macro_gates {
+  lassign [$gate getLocation] x y
+  set nearest ""
+  set best 0
+  foreach leaf [dict get $leaf_buffers $source] {
+    set feed [feed_net $leaf $macro_clock_levels_up]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $feed
+      set best $distance
+    }
+  }
+  [$gate findITerm CLK] connect $nearest
+}
+puts "FLOW macro clock gates on the register tree: [dict size $macro_gates]"
 
 # In shift mode both clock ports carry the tester's clock and the two
 # domains are timed together, hold across them included. The fabric tree

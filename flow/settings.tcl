@@ -96,7 +96,7 @@ set flow_threads      8
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_port_buffer BUFx6f_ASAP7_75t_L
-set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_gate  ICGx5_ASAP7_75t_L
 set macro_clock_levels_up 2
 set input_port_buffer BUFx2_ASAP7_75t_L
 set core_clock        core_clk
