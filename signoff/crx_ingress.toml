@@ -58,3 +58,9 @@ reason = "held while the request is high and captured on the synchronized reques
 scheme = "qualified"
 from = ["u_reg_bridge.reg_read_data"]
 reason = "held while the acknowledge is high and loaded on the synchronized acknowledge"
+
+[[extra_bench]]
+top = "crx_test_clock_tb"
+files = ["tb/crx_ingress_tb.sv", "verif/crx_test_clock_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=payload"]
