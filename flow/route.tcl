@@ -58,10 +58,22 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
 save_stage 9_groute
 
 # detailed route
-detailed_route -output_drc $reports_dir/route_drc.rpt -droute_time_limit $detailed_route_seconds
-set report [open $reports_dir/route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $report]]
-close $report
+# The router stops after a fixed number of rounds in its hard mode, and a
+# further call goes on from where it stopped, so a few violations left at
+# crowded pins get more calls.
+proc route_violations {} {
+  detailed_route -output_drc $::reports_dir/route_drc.rpt -droute_time_limit $::detailed_route_seconds
+  set report [open $::reports_dir/route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $report]]
+  close $report
+  return $violations
+}
+
+set violations [route_violations]
+for {set call 2} {$violations > 0 && $call <= $detailed_route_calls} {incr call} {
+  puts "FLOW router violations after call [expr {$call - 1}]: $violations"
+  set violations [route_violations]
+}
 puts "FLOW router violations: $violations"
 
 # ASAP7's technology LEF has no antenna rules, so this check counts nothing.

@@ -118,4 +118,5 @@ set hold_delay_cells   {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75
 # over the stack's height.
 set global_route_adjustments {M2 0.4 M3 0.25 M4 0.15 M5 0.1 M6 0.2 M7 0.1}
 set detailed_route_seconds 3300
+set detailed_route_calls 3
 set filler_masters    {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
