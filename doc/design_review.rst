@@ -6,8 +6,12 @@ by reading and arithmetic with no flow run, looking for faults that could
 be shown with a concrete case. A second reading of the plan added S1 and
 S2, and the protocol models added P1 and P2, which changed the plan's
 priority rule. C1 to C4 came from a reading of the constraints and the
-verification after RTL freeze. Each fault is fixed in the specification, and
-each row names the testbench run or flow run that covers it.
+verification after RTL freeze. H1 to H3 came from a reading of the hand-off
+of release 1.0. The register-file clock gating and the power grid of
+release 1.1 were reviewed the same way, from the requirements and the
+changed specification only, which gave G1 to G4. Each fault is fixed in the
+specification, and each row names the testbench run or flow run that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +192,82 @@ each row names the testbench run or flow run that covers it.
        testbench checks these at the ports.
      - every bench run (index range and reuse at each header), bench run
        ``credits`` (case ``table_fill``)
+   * - H1
+     - medium
+     - The LEF abstract of release 1.0 obstructed M1 to M7 only. A top
+       router reading it could lay M8 over the block's own M8 straps, and
+       only a sentence of the integration notes kept it off.
+     - The abstract obstructs M1 to M8 over the whole outline, and M9
+       holds only the supply pins.
+     - ``make views``: the abstract is read back and fails unless every
+       routing layer under the M9 pins is obstructed over the die
+   * - H2
+     - medium
+     - Release 1.0 had timing models of ``func`` only, so a top could time
+       scan shift only on the block's netlist and SPEF.
+     - Liberty of ``shift`` at SS and FF, each written in a session of its
+       own from the shift SDC without driving cells.
+     - ``make views``: both shift models are read back and checked for
+       every port, a clock arc at each output and the inputs they leave
+       unchecked
+   * - H3
+     - medium
+     - The integration notes of release 1.0 gave the macro power as the
+       specification's 3.0 and 2.0 mW, while the drop analysis added those
+       to each macro's Liberty power (about 8.0 and 7.0 mW in all), and they
+       left 0.18% of VDD's 3% to the top's grid, which no grid can meet.
+     - The specification splits the 3% evenly between the levels, sign-off
+       holds the block to 1.5% as a goal, and the integration notes give
+       the power and drop as the sign-off run charged them.
+     - sign-off goal on ``ir_drop_pct``, run record ``power-1``
+   * - G1
+     - low
+     - The specification did not say how the drop analysis charges a
+       register file. Read as 3.0 and 2.0 mW in all, the macros would draw
+       48 mW, while the locked configuration adds those figures to each
+       macro's Liberty power. (The failing case as given counted the 48 mW
+       twice and asked for 165 mA a rail; the analysis charges 79.6 mW in
+       all, 114 mA a rail, which is more than the 67.5 mW that 3.0 and
+       2.0 mW alone would give.)
+     - The specification states that each macro is charged its Liberty
+       power at the workload's activity plus 3.0 or 2.0 mW, and the run
+       record gives the power by class as sign-off charged it.
+     - run record ``power-1`` (power by class from the sign-off report)
+   * - G2
+     - high
+     - The block's analysis holds its M9 straps at one potential over their
+       whole length, and the chip's share ended at those pins, so the drop
+       along the M9 straps between the chip's contacts was in neither
+       share. At 9.5 mA a strap and contacts 100 um apart it is 15 mV,
+       more than either share.
+     - The chip's share includes the drop along the block's M9 straps. The
+       specification derives it and requires a contact on every M9 strap
+       at least every 25 um (0.9 mV), which leaves the chip's grid about
+       9.6 mV. The integration notes repeat the rule and the current.
+     - arithmetic from the current of the run of record, in the
+       specification's power section
+   * - G3
+     - medium
+     - The gating changed the RTL after the freeze and the layout was
+       rebuilt, while the specification still named ``2e8b2dd`` as the
+       frozen RTL and said that later changes are ECOs. An equivalence
+       check of the frozen RTL against the new layout fails at the forty
+       macro clock pins.
+     - The RTL is frozen again at ``95b1814`` with the outline unchanged,
+       and the run of record of release 1.1 is the new baseline for later
+       ECOs.
+     - equivalence and RTL checks of the run of record against the current
+       RTL
+   * - G4
+     - low
+     - The core's M6 straps of the two rails lie 3.2 um apart under their
+       M8 straps, so a 28 um queue bank meets three M6 straps of one rail
+       and two of the other at some heights. Nine of the twelve banks do,
+       and the grid stage's check counted only M5 and M7.
+     - No grid change. The grid stage reports the M6 straps of each rail
+       over every macro, and the drop analysis judges the effect, because
+       M6 straps of the macro grid would take the tracks on which the buses
+       cross the macro stacks. The run record gives the drop of each rail
+       at the banks with uneven counts.
+     - grid stage report, run record ``power-1`` (drop per rail at each
+       bank)

@@ -43,6 +43,135 @@ flip-flop has an asynchronous one. Register groups that load under a
 valid are written with a load enable, from which synthesis infers an ICG
 cell whose test enable is ``scan_en``.
 
+Register-file clocks
+~~~~~~~~~~~~~~~~~~~~
+
+Each register file has a read clock and a write clock of its own, each
+taken from ``core_clk`` through an ICG cell in the RTL's clock-gate
+wrapper. The read clock rises only at an edge at which the macro's read
+enable is high, and the write clock only at an edge at which its write
+enable is high. The enables are the ones that the macro itself samples, so
+a port that is not used at an edge sees no edge. Read data is held until
+the next read, so the read data of a macro that was not read is that of
+its last read, as it is with a free-running clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Read clock runs at an edge where
+     - Write clock runs at an edge where
+   * - queue banks (12 of 64x64)
+     - the queue reads that bank into the head buffer
+     - a header is written into that bank
+   * - payload slices (8 of 128x64)
+     - a payload is read into the egress buffer
+     - the write register holds a whole payload
+
+The gates' test enable is ``scan_en``, as for the inferred gates. While
+the chains shift, both clocks of every register file run at each tester
+edge, and the macros read and write wherever the shifting flip-flops point
+their enables and addresses. The register files are not on the chains, so
+their contents are undefined after a scan test, and only a core reset
+brings the queues and the payload buffer back to a known state. In the
+capture cycle the clocks follow the enables as in functional mode.
+
+Power and supply drop
+---------------------
+
+The static drop from the chip's bumps to a cell is the sum of the drop in
+the chip's grid, from the bumps to the block's M9 pins, and the block's own
+drop, from those pins to its cells and macros. The specification allows 3%
+of the supply (21 mV at the typical 0.70 V) for each rail, and the two
+levels share it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of each rail
+     - At 0.70 V
+   * - block, M9 pins to cells and macros
+     - at most 1.5%
+     - 10.5 mV
+   * - chip grid, bumps to the block's M9 pins
+     - at least 1.5%
+     - 10.5 mV
+
+The block's share is judged on the sustained workload's power, with each
+rail held at its M9 pins over their whole length, and sign-off holds it as
+a goal on the drop figure (``ir_drop_pct`` at most 1.5). Each register
+file is charged its Liberty power at the workload's activity plus the
+specification's 3.0 mW (128x64) or 2.0 mW (64x64), as the locked sign-off
+configuration adds them, which is more than the specification's figure
+alone. The split is even because both levels carry the block's whole
+current over comparable distances. The chip's grid brings it from its
+bumps to the block's M9 straps, and the block spreads it from those straps
+down to the M4 pins of its macros. The chip's share includes the drop
+along the block's M9 straps between the chip's own contacts on them,
+because the block's analysis holds those straps at one potential.
+
+At the sustained workload's 79.6 mW the block draws 114 mA on each rail,
+9.5 mA in each of its 12 M9 straps. A 1.6 um M9 strap has 0.25 Ohm per um
+(0.40 Ohm a square, as the drop analysis takes it), so a strap drawn on
+evenly along its 197 um and contacted every ``L`` um drops
+9.5 mA / 197 um x 0.25 Ohm/um x L^2 / 8 between contacts, which is 0.9 mV
+at 25 um and 15 mV at 100 um. The chip must therefore contact every M9
+strap of each rail at least every 25 um along it, and its grid above those
+contacts may then drop about 9.6 mV (84 mOhm at 114 mA).
+
+Power grid
+~~~~~~~~~~
+
+Each rail is a mesh from the M9 pins down to the M1 and M2 rails. Both
+rails have the same straps and via stacks on every layer, side by side, so
+that VDD and VSS see the same resistance to any cell or macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps of each rail
+     - Width (um)
+     - Pitch (um)
+   * - M9, the block's pins
+     - vertical, over the whole core height
+     - 1.6
+     - 10.8
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+   * - M7
+     - vertical, under each M9 strap, and over the macros
+     - 0.544
+     - 10.8, over macros 4.32
+   * - M6
+     - horizontal, under each M8 strap
+     - 0.288
+     - 10.8
+   * - M5
+     - vertical
+     - 0.12, over macros 0.216
+     - 5.4, over macros 2.16
+   * - M1, M2
+     - rails of the standard-cell rows
+     - 0.018
+     - row height
+
+Each M6 strap lies under the M8 strap of its own rail, so a macro's
+current rises from M6 to M8 through stacked vias of one M7 strap and does
+not run along M7 between them. The macros' M4 pins meet M5 straps every
+2.16 um, and over each macro two M7 straps of each rail lie between those
+M5 straps, because the vias between M6 and M7 above a queue bank carry the
+highest current of the grid. Every strap of the macro grid stays 1.1 um
+inside the macro's outline, so that no strap is lost where two macros
+abut, and the grid stage fails when a macro has fewer straps of one rail
+than of the other on M5 or M7. The core's M6 straps cross each macro at
+the macro's own phase of their pitch, so a queue bank can meet three of
+one rail and two of the other; the grid stage reports the counts, and the
+drop analysis judges them.
+
 Data formats
 ------------
 
@@ -488,11 +617,14 @@ through a lockup latch, and no chain ends on a synchronizer's first stage.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``2e8b2dd``, the last commit that changed the
-function of a file under ``rtl/``, with ``HAZARD_ENTRIES`` = 32. Its first
-whole sign-off run found no fault in the function, equivalence, crossing or
-timing checks.
-The outline is fixed with it:
+The RTL was first frozen at commit ``2e8b2dd``, with ``HAZARD_ENTRIES`` =
+32. Its first whole sign-off run found no fault in the function,
+equivalence, crossing or timing checks. For release 1.1 it is frozen again
+at commit ``95b1814``, which gates the register files' clocks, with the
+outline unchanged. The run of record of release 1.1 is the new baseline,
+its equivalence and RTL checks compare the layout with that RTL, and a
+later change of function is made as an ECO on its routed database.
+The outline is fixed with the first freeze:
 
 .. list-table::
    :header-rows: 1
@@ -508,13 +640,34 @@ The outline is fixed with it:
      - 197.100
 
 The core is 1.5 times as tall as it is wide and holds the cells, taps and
-macros of the first placement at 45.9% utilization. A later change of
-function is made as an ECO on the routed database, with any RTL change
-kept as a patch.
+macros of the first placement at 45.9% utilization. An ECO keeps its RTL
+change as a patch.
 
-Since the freeze the RTL has changed in its assertions only. The assertions
-of ``crx_egress``, ``crx_hazard_table``, ``crx_header_queue``,
-``crx_payload_buffer`` and ``crx_tlp_rx`` now start once ``logic_reset`` has
+Between the two freezes the RTL has changed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Effect at the ports
+   * - The register files' read and write clocks are gated by their port
+       enables, through the clock-gate wrapper ``crx_clock_gate``, with
+       ``scan_en`` as test enable (``crx_sram_64x64``, ``crx_sram_128x64``,
+       and the test enable passed down through ``crx_header_queue`` and
+       ``crx_payload_buffer``)
+     - The register files' Liberty charges 1.345 pJ at every edge of
+       ``rclk`` and of ``wclk``, used or not, which made them 99.6 mW of the
+       167.1 mW of the sustained workload in the release 1.0 sign-off run, and
+       their current set the worst static drop at the queue banks.
+     - none; the layout is rebuilt, because the change adds forty clock
+       gates to the clock tree
+   * - Assertions of five units start after a reset seen at two edges
+     - See below.
+     - none
+
+The assertions of ``crx_egress``, ``crx_hazard_table``,
+``crx_header_queue``, ``crx_payload_buffer`` and ``crx_tlp_rx`` now start once ``logic_reset`` has
 been high at two edges in a row. From a random start the reset synchronizer
 can hold ``logic_reset`` low at the first edges, or high at one edge only,
 and the assertions then fired on state that no reset had set. Of 40

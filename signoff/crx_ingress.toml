@@ -59,6 +59,11 @@ scheme = "qualified"
 from = ["u_reg_bridge.reg_read_data"]
 reason = "held while the acknowledge is high and loaded on the synchronized acknowledge"
 
+# the block's share of the specification's 3% drop, the rest being the chip grid's
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
 [[extra_bench]]
 top = "crx_test_clock_tb"
 files = ["tb/crx_ingress_tb.sv", "verif/crx_test_clock_tb.sv"]
