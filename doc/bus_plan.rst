@@ -110,16 +110,16 @@ Layers
    * - M5
      - vertical
      - ring bus (even bits), vertical runs of the payload bus, supply straps
-       every 5.4 um and over each macro every 2.16 um
+       every 5.4 um and over each macro every 2.16 um (0.216 um wide)
    * - M6
      - horizontal
      - payload bus and header channels, also over the macros, supply straps
-       every 10.8 um
+       every 10.8 um under the M8 straps
    * - M7
      - vertical
      - ring bus (odd bits), vertical runs of the payload bus over the
        payload column, supply straps every 10.8 um and over each macro
-       every 5.4 um
+       two of each rail every 4.32 um
    * - M8, M9
      - horizontal, vertical
      - supply mesh only, with the block's supply pins on M9
@@ -151,7 +151,7 @@ its way to the channel, mostly over the west payload stack. M5 there carries
 the macro straps every 2.16 um. With the bus held to M4, M5 and M6, that run
 left 440 routing violations at the channel's west edge that the router
 could not clear (run ``bus-1``), so it takes M7 for the climb, between the
-macro grid's M7 straps every 5.4 um. The ring's M7 wires lie further west,
+macro grid's M7 straps, two of each rail every 4.32 um. The ring's M7 wires lie further west,
 over the queue stacks.
 
 .. list-table::
