@@ -226,8 +226,8 @@ it.
        register file. Read as 3.0 and 2.0 mW in all, the macros would draw
        48 mW, while the locked configuration adds those figures to each
        macro's Liberty power. (The failing case as given counted the 48 mW
-       twice and asked for 165 mA a rail; the analysis charges 79.6 mW in
-       all, 114 mA a rail, which is more than the 67.5 mW that 3.0 and
+       twice and asked for 165 mA a rail; the analysis charges 79.3 mW in
+       all, 113 mA a rail, which is more than the 67.5 mW that 3.0 and
        2.0 mW alone would give.)
      - The specification states that each macro is charged its Liberty
        power at the workload's activity plus 3.0 or 2.0 mW, and the run
@@ -238,7 +238,7 @@ it.
      - The block's analysis holds its M9 straps at one potential over their
        whole length, and the chip's share ended at those pins, so the drop
        along the M9 straps between the chip's contacts was in neither
-       share. At 9.5 mA a strap and contacts 100 um apart it is 15 mV,
+       share. At 9.4 mA a strap and contacts 100 um apart it is 15 mV,
        more than either share.
      - The chip's share includes the drop along the block's M9 straps. The
        specification derives it and requires a contact on every M9 strap
@@ -267,7 +267,8 @@ it.
      - No grid change. The grid stage reports the M6 straps of each rail
        over every macro, and the drop analysis judges the effect, because
        M6 straps of the macro grid would take the tracks on which the buses
-       cross the macro stacks. The run record gives the drop of each rail
-       at the banks with uneven counts.
+       cross the macro stacks. In run ``signoff-5`` the rail with two
+       straps drops 0.39% to 0.45% at those banks and the other 0.28% to
+       0.33%, against 1.07% at the worst point.
      - grid stage report, run record ``power-1`` (drop per rail at each
        bank)

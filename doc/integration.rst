@@ -8,7 +8,7 @@ the system around the block must provide and what the top needs to place
 both instances and close timing and power around them. Ports and registers
 are in the interface description.
 
-Figures that name run signoff-4 (commit 24dcc17) come from the whole
+Figures that name run signoff-5 (commit 06a588d) come from the whole
 sign-off run of that commit, which includes the flow's clock report, or
 from its routed database. The pin tables and the timing models' figures
 were taken by ``scripts/pin_table.py`` and ``make views`` on a database
@@ -54,7 +54,7 @@ DEF, and ``make views`` writes them with a list of every pin
 (``crx_ingress.pins.txt`` and ``crx_ingress.pins.csv``). Positions are pin
 centres in um from the die's lower left corner. Horizontal edges carry pins
 on M5 and M7, vertical edges on M4 and M6, and each pin touches the die
-edge. From run signoff-4 (commit 24dcc17):
+edge. From run signoff-5 (commit 06a588d):
 
 =====  ==============  ============  ====  ======  ===================
 Edge   Ports           Dir           Pins  Layers  Span (um)
@@ -82,7 +82,7 @@ data bits (``ctrl[0]`` is bit 256), even bits are on M5 and odd bits on M7.
 On each layer the bits follow in order at a step of 0.192 um, and skip the
 tracks under the block's M5 and M7 supply straps. Each row below is one
 such run, and ``scripts/pin_table.py`` fails where a bit's north and south
-places differ. From run signoff-4 (commit 24dcc17):
+places differ. From run signoff-5 (commit 06a588d):
 
 =====  =========  =========  ====  ============  ===========
 Layer  First bit  Last bit   Pins  First x (um)  Last x (um)
@@ -180,8 +180,8 @@ The top's tree must balance its clock leaves to these latencies, from the
 clock port to the block's registers. The flow's clock report
 (``make clock-report``) gives the late arrival at the slow corner and the
 early arrival at the fast corner, with the 5% derates and the SDC's
-``BUFx4_ASAP7_75t_L`` on the clock port, in ps. From run signoff-4
-(commit 24dcc17):
+``BUFx4_ASAP7_75t_L`` on the clock port, in ps. From run signoff-5
+(commit 06a588d):
 
 .. list-table::
    :header-rows: 1
@@ -194,45 +194,45 @@ early arrival at the fast corner, with the 5% derates and the SDC's
      - Skew
    * - ``core_clk``, 9,389 flip-flops
      - SS, late
-     - 242.9
-     - 264.5
-     - 289.8
-     - 46.9
+     - 258.7
+     - 281.2
+     - 306.6
+     - 47.9
    * - ``core_clk``, 9,389 flip-flops
      - FF, early
-     - 119.8
-     - 135.6
-     - 158.1
-     - 38.3
-   * - ``core_clk``, 20 register files (estimate)
+     - 132.5
+     - 141.5
+     - 155.3
+     - 22.8
+   * - ``core_clk``, 20 register files through their clock gates (estimate)
      - SS, late
-     - 206.5
-     - 223.5
-     - 237.8
-     - 31.3
-   * - ``core_clk``, 20 register files (estimate)
+     - 206.3
+     - 219.4
+     - 228.7
+     - 22.4
+   * - ``core_clk``, 20 register files through their clock gates (estimate)
      - FF, early
-     - 100.2
-     - 117.1
-     - 129.8
-     - 29.5
+     - 107.8
+     - 112.7
+     - 121.3
+     - 13.5
    * - ``fab_clk``, 79 flip-flops
      - SS, late
-     - 244.0
-     - 245.0
-     - 248.5
-     - 4.5
+     - 271.0
+     - 273.3
+     - 275.4
+     - 4.3
    * - ``fab_clk``, 79 flip-flops
      - FF, early
-     - 122.0
-     - 123.0
-     - 125.7
-     - 3.7
+     - 133.7
+     - 135.4
+     - 136.8
+     - 3.1
 
 The port budgets count from the registers on port paths. The sign-off
 run's clock check gives their mean arrival at each corner, midway between
 early and late, and the largest distance of one of them from that mean, in
-ps. From run signoff-4 (commit 24dcc17):
+ps. From run signoff-5 (commit 06a588d):
 
 .. list-table::
    :header-rows: 1
@@ -243,34 +243,34 @@ ps. From run signoff-4 (commit 24dcc17):
      - Largest distance from the mean
    * - ``core_clk``, 1,846
      - SS
-     - 243.6
-     - 23.1
+     - 261.0
+     - 22.9
    * - ``core_clk``, 1,846
      - TT
-     - 182.4
-     - 22.1
+     - 195.8
+     - 16.5
    * - ``core_clk``, 1,846
      - FF
-     - 149.0
-     - 21.9
+     - 159.9
+     - 16.9
    * - ``fab_clk``, 73
      - SS
-     - 227.2
-     - 4.8
+     - 253.8
+     - 2.5
    * - ``fab_clk``, 73
      - TT
-     - 166.9
-     - 3.9
+     - 185.6
+     - 2.1
    * - ``fab_clk``, 73
      - FF
-     - 131.8
-     - 3.3
+     - 145.7
+     - 2.0
 
 The timing models carry the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of each clock pin. At zero input slew they give
-183.2 to 267.1 ps (``core_clk``) and 215.7 to 230.7 ps (``fab_clk``) at the
-slow corner, and 101.7 to 171.3 ps and 125.7 to 133.9 ps at the fast corner,
-from run signoff-4 (commit 24dcc17).
+179.4 to 282.6 ps (``core_clk``) and 239.3 to 256.4 ps (``fab_clk``) at the
+slow corner, and 109.5 to 175.3 ps and 138.0 to 147.2 ps at the fast corner,
+from run signoff-5 (commit 06a588d).
 
 Flow control
 ------------
@@ -356,7 +356,7 @@ Scan
      - 8, chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``
    * - chain lengths
      - 1,183 flip-flops (chains 0, 2, 4, 6) and 1,184 (chains 1, 3, 5, 7),
-       9,468 in all, from run signoff-4 (commit 24dcc17)
+       9,468 in all, from run signoff-5 (commit 06a588d)
    * - inversion
      - chains 0, 2, 4 and 6 reach ``scan_out`` inverted, because the scan
        flip-flops have only an inverted output
@@ -367,9 +367,16 @@ Scan
      - 100 MHz, with ``scan_en`` and ``scan_mode`` high and the tester's
        shift clock on both ``core_clk`` and ``fab_clk``
    * - ``scan_en``
-     - drives a tree of 533 buffers inside the block, 528 inserted with the
-       chains and 5 added by the slew repair after placement, from run
-       signoff-4 (commit 24dcc17)
+     - drives a tree of 532 buffers inside the block, 528 inserted with the
+       chains and 4 added by the slew repair after placement, to the test
+       enable of every scan flip-flop and of all 527 clock gates, 40 of
+       them the register files', from run signoff-5 (commit 06a588d)
+
+The register files are not on the chains. Their clock gates pass every
+shift edge while ``scan_en`` is high, so the macros read and write
+wherever the shifting flip-flops point them, and their contents are
+undefined after a scan test. A core reset afterwards empties the queues
+and the payload buffer, as after power-up.
 
 The order of every chain is in ``scan_chains.txt`` beside the views in the
 hand-off folder. ``scan_mode`` high
@@ -382,7 +389,7 @@ Power
 The block's supply pins are its M9 straps, 12 for each net, which the top's
 M9 straps must land on. M8 and M9 carry power only. Under the M9 pins the
 block has its own M8 straps, 1.6 um wide at a pitch of 10.8 um, which the
-LEF abstract does not show. From run signoff-4 (commit 24dcc17):
+LEF abstract covers with its M8 obstruction. From run signoff-5 (commit 06a588d):
 
 =======  ======  =====  ======  ==========  ==========  ===================  ================
 Pin      Use     Layer  Straps  Width (um)  Pitch (um)  First strap, x (um)  y (um)
@@ -391,29 +398,58 @@ Pin      Use     Layer  Straps  Width (um)  Pitch (um)  First strap, x (um)  y (
 ``VSS``  ground  M9     12      1.6         10.8        6.760 to 8.360       3.231 to 200.349
 =======  ======  =====  ======  ==========  ==========  ===================  ================
 
-The static drop was analysed at the typical corner (0.70 V) with the
-sustained workload's power of 167.1 mW, and with each net fed at its M9
-pin straps over their whole length. The power is an estimate, because it
-rests on the register files' typical-only views and counts the
-specification's 3.0 mW for each 128x64 and 2.0 mW for each 64x64 register
-file. The drops of the block and of the top's grid add, and together they
-must stay within the specification's 3% for each rail. The top's grid,
-from its bumps to the block's M9 pins, may therefore drop no more than the
-share that the block leaves. From the drop check of run signoff-4
-(commit 24dcc17), as estimates:
+The static drop is analysed at the typical corner (0.70 V) with the
+sustained workload's activity, and with each net held at its M9 pin
+straps over their whole length. Each register file is charged its Liberty
+power at that activity plus the specification's 3.0 mW (128x64) or
+2.0 mW (64x64), as the locked sign-off configuration adds them. The power
+is an estimate, because it rests on the register files' typical-only
+views. From the power and drop checks of run signoff-5 (commit 06a588d), as estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Power (mW)
+   * - register files, Liberty at the workload's activity
+     - 12.16
+   * - register files, the specification's 3.0 and 2.0 mW
+     - 48.00
+   * - flip-flops and latches
+     - 8.27
+   * - clock tree and clock gates
+     - 5.66
+   * - combinational and hold cells
+     - 5.23
+   * - all
+     - 79.32
+
+The specification splits the 3% of each rail evenly: the block's own drop
+is at most 1.5%, and the chip's grid, from its bumps to the block's M9
+pins, has the other 1.5% (10.5 mV). The block's analysis holds its M9
+straps at one potential, so the chip's share includes the drop along
+those straps between the chip's own contacts on them. The top must
+contact every M9 strap of each rail at least every 25 um along it, which
+costs 0.9 mV at the block's current. From run signoff-5 (commit 06a588d), as estimates:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Block's own drop
-     - Left to the top
+     - Worst point
+     - Current
+     - Left to the chip's grid
    * - VDD
-     - 2.82% (19.8 mV)
-     - 0.18% (1.2 mV)
+     - 1.07% (7.5 mV)
+     - ring station 0's ring drivers; macros 0.45%
+     - 113 mA
+     - 1.5% (10.5 mV), of which 0.9 mV along the M9 straps
    * - VSS
-     - 2.01% (14.1 mV)
-     - 0.99% (6.9 mV)
+     - 0.88% (6.1 mV)
+     - ring station 0's ring drivers; macros 0.45%
+     - 113 mA
+     - 1.5% (10.5 mV), of which 0.9 mV along the M9 straps
 
 Keep-outs and routing blockages
 -------------------------------

@@ -111,14 +111,15 @@ down to the M4 pins of its macros. The chip's share includes the drop
 along the block's M9 straps between the chip's own contacts on them,
 because the block's analysis holds those straps at one potential.
 
-At the sustained workload's 79.6 mW the block draws 114 mA on each rail,
-9.5 mA in each of its 12 M9 straps. A 1.6 um M9 strap has 0.25 Ohm per um
-(0.40 Ohm a square, as the drop analysis takes it), so a strap drawn on
-evenly along its 197 um and contacted every ``L`` um drops
-9.5 mA / 197 um x 0.25 Ohm/um x L^2 / 8 between contacts, which is 0.9 mV
+At the sustained workload's 79.3 mW (run ``signoff-5``) the block draws
+113 mA on each rail, 9.4 mA in each of its 12 M9 straps. A 1.6 um M9
+strap has 0.25 Ohm per um (0.40 Ohm a square, as the drop analysis takes
+it), so a strap drawn on evenly along its 197 um and contacted every ``L``
+um drops 9.4 mA / 197 um x 0.25 Ohm/um x L^2 / 8 between contacts, which
+is 0.9 mV
 at 25 um and 15 mV at 100 um. The chip must therefore contact every M9
 strap of each rail at least every 25 um along it, and its grid above those
-contacts may then drop about 9.6 mV (84 mOhm at 114 mA).
+contacts may then drop about 9.6 mV (84 mOhm at 113 mA).
 
 Power grid
 ~~~~~~~~~~

@@ -19,3 +19,10 @@ signoff-3,38b61b1,whole sign-off,156.4,0,-1.2,0,0,49124,12780
 flow-4,24dcc17,detailed route,134.3,0,8.9,0,0,55111,
 signoff-4,24dcc17,whole sign-off,132.8,0,8.1,0,0,49047,12775
 release-1.0,929162c,release sign-off,132.8,0,8.1,0,0,49047,12775
+gates-1,c7f5673 with the first clock-gate placement,detailed route,151.5,0,9.3,0,0,56111,
+power-1a,1a4e48d,detailed route and sign-off power and drop,135.9,0,8.6,0,225,55829,
+grid-1,2de1ccc with the new grid and 0.12 um core M5,detailed route and sign-off power and drop,154.2,0,-46.7,0,0,,
+grid-2,2de1ccc with the new grid and 0.216 um core M5,detailed route and sign-off power and drop,160.7,0,5.9,0,0,,
+flow-5a,652e33f with the new grid and 0.216 um core M5,detailed route,133.9,0,-42.7,0,0,,
+flow-5,06a588d,detailed route,105.7,0,6.7,0,0,54503,
+signoff-5,06a588d,whole sign-off,114.7,0,7.7,0,0,48439,12692

@@ -12,47 +12,51 @@ with 20 SRAM macros and a 32-entry hazard table.
 
 <img src="runs/final.png" width="280" alt="routed layout of crx_ingress">
 
-The picture is the routed layout of run `signoff-4` (commit `24dcc17`):
+The picture is the routed layout of run `signoff-5` (commit `06a588d`):
 the parser on the west, three queue-bank stacks in the middle, the payload
 column and the egress strip on the east, and the two ring stations north
 and south of the queue stacks.
 
 ## Status
 
-The block is **signed off**: `make signoff` of a clean checkout of commit
-`24dcc17` gave SIGNOFF PASS, with every check of the sign-off command
-passed (function, coverage, mutants, equivalence, crossings, timing in both
-modes at SS, TT and FF, clocks and port skew, slew and capacitance, power
-grid and static drop, DRC, LVS) and all of the project's own checks passed
-(scan shift through every chain, four-state reset simulation, SLVT share,
-bench latencies, bus plan as built, floorplan). That run is the run of
-record, and `runs/signoff.csv` holds its figures. Nothing stands in
-`signoff/pending`.
+The block is **signed off** for release 1.1: `make signoff` of a clean
+checkout of commit `06a588d` gave SIGNOFF PASS, with every check of the
+sign-off command passed (function, coverage, mutants, equivalence,
+crossings, timing in both modes at SS, TT and FF, clocks and port skew,
+slew and capacitance, power grid and static drop with its goal of 1.5%,
+DRC, LVS) and all of the project's own checks passed (scan shift through
+every chain, four-state reset simulation, SLVT share, bench latencies, bus
+plan as built, floorplan). That run is the run of record, and
+`runs/signoff.csv` holds its figures. Nothing stands in `signoff/pending`.
+The register files' clocks are gated by their enables since release 1.1,
+which took the power on the sustained workload from 167.1 to 79.3 mW
+(run record `runs/power-1.rst`).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.111 ns, 25 ps uncertainty | +132.8 ps slack (TT +251.0, FF +312.8) | signoff-4, 24dcc17 | met |
-| hold at SS and FF | 8 ps uncertainty, slack at least 0 | +21.2 ps at SS, +8.9 ps at FF (`func`), +8.1 ps at FF (`shift`) | signoff-4, 24dcc17 | met |
-| fabric clock and shift mode | 2.0 ns, 10 ns | met at every corner, shift setup +4,762 ps | signoff-4, 24dcc17 | met |
-| port budgets and port-register skew | west 390, east 555, ring 610, AHB 900 ps | met; port registers within 24.7 ps of their mean arrival | signoff-4, 24dcc17 | met |
-| ingress to egress | at most 10 cycles | 5 cycles | signoff-4, 24dcc17 | met |
-| ring feedthrough | exactly 2 cycles | 2 cycles | signoff-4, 24dcc17 | met |
-| input rate | at least 0.99 beats a cycle | 1.000 | signoff-4, 24dcc17 | met |
-| header rate | at least 1.95 headers a cycle | 1.972 | signoff-4, 24dcc17 | met |
-| hazard check, release and allocation | one cycle | one cycle, 16-cycle retire round trip | signoff-4, 24dcc17 | met |
-| SLVT share | at most 25% of cells | 1.39% | signoff-4, 24dcc17 | met |
-| static IR drop | at most 3% per rail | 2.82% VDD, 2.01% VSS (estimates) | signoff-4, 24dcc17 | met |
-| outline | die 135.648 x 203.580 um, 1.5 tall to wide | 27,615.2 um2, 1.501 | signoff-4, 24dcc17 | met |
-| starting utilization | 46% | 45.9% at first placement, 50.0% as routed | signoff-4, 24dcc17 | met |
-| cells as placed | about 50,000 | 49,047 without taps and fill (55,111 with taps, 2,664 of them hold cells) | signoff-4, 24dcc17 | met |
-| bus plan as built | 90% on planned layers, stations within 10 um | 99.7% payload, 93.3% ring, 99.5% header channels; stations within 2.7 um | signoff-4, 24dcc17 | met |
-| DRC and LVS | no class of error beyond a stock block | 0 judged markers, LVS clean | signoff-4, 24dcc17 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff-4, 24dcc17 | met |
-| coverage | 90% of lines and branches | 100%, 100% | signoff-4, 24dcc17 | met |
+| core clock, setup at SS | 1.111 ns, 25 ps uncertainty | +114.7 ps slack (TT +250.8, FF +311.9) | signoff-5, 06a588d | met |
+| hold at SS and FF | 8 ps uncertainty, slack at least 0 | +23.0 ps at SS, +7.7 ps at FF (`func` and `shift`) | signoff-5, 06a588d | met |
+| fabric clock and shift mode | 2.0 ns, 10 ns | met at every corner, shift setup +4,775 ps | signoff-5, 06a588d | met |
+| port budgets and port-register skew | west 390, east 555, ring 610, AHB 900 ps | met; port registers within 22.9 ps of their mean arrival | signoff-5, 06a588d | met |
+| ingress to egress | at most 10 cycles | 5 cycles | signoff-5, 06a588d | met |
+| ring feedthrough | exactly 2 cycles | 2 cycles | signoff-5, 06a588d | met |
+| input rate | at least 0.99 beats a cycle | 1.000 | signoff-5, 06a588d | met |
+| header rate | at least 1.95 headers a cycle | 1.972 | signoff-5, 06a588d | met |
+| hazard check, release and allocation | one cycle | one cycle, 16-cycle retire round trip | signoff-5, 06a588d | met |
+| SLVT share | at most 25% of cells | 2.22% | signoff-5, 06a588d | met |
+| static IR drop, the block's share | at most 1.5% per rail (of the specification's 3%) | 1.07% VDD, 0.88% VSS (estimates) | signoff-5, 06a588d | met |
+| power on the sustained workload | no limit | 79.3 mW (estimate), 167.1 mW in release 1.0 | signoff-5, 06a588d | met |
+| outline | die 135.648 x 203.580 um, 1.5 tall to wide | 27,615.2 um2, 1.501 | signoff-5, 06a588d | met |
+| starting utilization | 46% | 45.9% at first placement, 49.7% as routed | signoff-5, 06a588d | met |
+| cells as placed | about 50,000 | 48,439 without taps and fill (54,503 with taps, 2,230 of them hold cells) | signoff-5, 06a588d | met |
+| bus plan as built | 90% on planned layers, stations within 10 um | 99.7% payload, 92.0% ring, 99.5% header channels; stations within 3.3 um | signoff-5, 06a588d | met |
+| DRC and LVS | no class of error beyond a stock block | 0 judged markers, LVS clean | signoff-5, 06a588d | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (28 of 30 by the main testbench alone) | signoff-5, 06a588d | met |
+| coverage | 90% of lines and branches | 100%, 100% | signoff-5, 06a588d | met |
 
-Every figure in the table comes from run `signoff-4`, the whole
-`make signoff` of a clean checkout of commit `24dcc17`, and its own checks
-(run record `runs/signoff-4.rst`). The outline is frozen with the RTL: die
+Every figure in the table comes from run `signoff-5`, the whole
+`make signoff` of a clean checkout of commit `06a588d`, and its own checks
+(run record `runs/signoff-5.rst`). The outline is frozen with the RTL: die
 135.648 x 203.580 um, core 131.328 x 197.100 um, which gives 45.9%
 utilization at the first placement. Power and drop figures rest on the
 register files' typical-only views and the specification's macro powers,
@@ -60,17 +64,20 @@ so they are estimates.
 
 ## Release
 
-Release 1.0 is commit `929162c`. `make release` of a clean checkout of that
-commit rebuilt the layout, gave SIGNOFF PASS in the release sign-off (29
-checks, the record among them), passed every own check, and built the
-hand-off views and the hand-off folder (run record `runs/release-1.0.rst`).
-The hand-off is what `make handoff` gathers in `build/handoff/`: the routed
-database, GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC for each mode,
-the sign-off timing and drop reports, the bus plan with its as-built check
-and the testbench's latency measurements. The integration notes
-(`doc/integration.rst`) list each view and what a top needs to place the
-two instances. The block's own static drop leaves 0.18% of the 3% on VDD to
-the top's grid, which the integration notes give as an estimate.
+| Release | Commit | What changed | Run record |
+|---|---|---|---|
+| 1.0 | `929162c` | first release | `runs/release-1.0.rst` |
+| 1.1 | named in its run record | register-file clocks gated by their enables, power grid with each M6 strap under its rail's M8 strap, the block's share of the drop held to 1.5%, M8 obstructed in the abstract, timing models of scan shift | `runs/release-1.1.rst` |
+
+Each release builds from a checkout of its own commit with `make release`,
+which rebuilds the layout, runs the release sign-off, the own checks, the
+views and the hand-off. The hand-off is what `make handoff` gathers in
+`build/handoff/`: the routed database, GDS, LEF, Liberty of both modes at
+SS and FF, netlists, SPEF, SDC for each mode, the sign-off timing and drop
+reports, the bus plan with its as-built check and the testbench's latency
+measurements. The integration notes (`doc/integration.rst`) list each view
+and what a top needs to place the two instances, including the contacts
+on the M9 straps that the chip's share of the drop assumes.
 
 ## Building and testing
 
@@ -90,7 +97,7 @@ takes about ten minutes on 8 cores.
 | `make ci` | the CI steps above |
 | `make signoff` | rebuilds the layout to GDS (about five minutes), runs the whole sign-off command and the project's own checks (scan shift simulation, four-state reset simulation, SLVT share, bench latencies, bus plan as built, floorplan, clock report), in about 50 minutes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make model` | the protocol models, outside CI |
-| `make views` | the hand-off views of the routed layout (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC for each mode), each read back and checked |
+| `make views` | the hand-off views of the routed layout (GDS, LEF abstract, Liberty of `func` and `shift` at SS and FF, netlists, SPEF, SDC for each mode), each read back and checked |
 | `make handoff` | gathers the routed database, the views, the sign-off timing and drop reports, the bus plan with its as-built check and the bench latencies in `build/handoff/` |
 | `make release` | from a checkout without changes, rebuilds everything, runs the release sign-off, the own checks, the views and the hand-off |
 | `make hold-report`, `make clock-report` | hold cells by endpoint class, clock arrival and skew, of the routed layout |
@@ -109,6 +116,7 @@ the committed files.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and the macro models |
+| `verif/` | a second bench top: the testbench with `scan_en` high and the register files' clock edges counted |
 | `model/` | reference model, which also generates `tests/cases/` |
 | `formal/` | protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
