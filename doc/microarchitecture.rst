@@ -53,10 +53,13 @@ Units
      - event counters
    * - ``crx_sram_64x64``
      - 12, in the header queues
-     - wraps ``fakeregfile_64x64``
+     - wraps ``fakeregfile_64x64`` and the gates of its two clocks
    * - ``crx_sram_128x64``
      - 8, in the payload buffer
-     - wraps ``fakeregfile_128x64``
+     - wraps ``fakeregfile_128x64`` and the gates of its two clocks
+   * - ``crx_clock_gate``
+     - 40, two in each register-file wrapper
+     - ICG cell, enable and test enable
    * - ``crx_sync``
      - several
      - two-stage synchronizer
@@ -299,3 +302,11 @@ edge. Each header written to a bank is therefore read from it once, unless
 a core reset empties the queue first, and no bank is read at any other edge.
 The testbench checks this at the macro models, which count every read of a
 word that was not written since its last read.
+
+Each register-file wrapper gates the macro's read clock with the read
+enable and its write clock with the write enable, and still drives
+``ren_in`` and ``wen_in`` with the same enables. With ``scan_en`` high both
+clocks run at every edge, and the macro's own enables then decide alone
+what it reads and writes, as with the free-running clocks of release 1.0.
+The second bench top in ``verif/`` runs the testbench that way and counts
+each macro's clock edges.
