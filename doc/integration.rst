@@ -180,8 +180,9 @@ The top's tree must balance its clock leaves to these latencies, from the
 clock port to the block's registers. The flow's clock report
 (``make clock-report``) gives the late arrival at the slow corner and the
 early arrival at the fast corner, with the 5% derates and the SDC's
-``BUFx4_ASAP7_75t_L`` on the clock port, in ps. From run signoff-5
-(commit 06a588d):
+``BUFx4_ASAP7_75t_L`` on the clock port, in ps. Of each register file it
+takes one of the two clock pins, each behind a gate of its own at the same
+place in the tree. From run signoff-5 (commit 06a588d):
 
 .. list-table::
    :header-rows: 1
