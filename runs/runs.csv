@@ -26,3 +26,4 @@ grid-2,2de1ccc with the new grid and 0.216 um core M5,detailed route and sign-of
 flow-5a,652e33f with the new grid and 0.216 um core M5,detailed route,133.9,0,-42.7,0,0,,
 flow-5,06a588d,detailed route,105.7,0,6.7,0,0,54503,
 signoff-5,06a588d,whole sign-off,114.7,0,7.7,0,0,48439,12692
+release-1.1,3cbf327,release sign-off,114.7,0,7.7,0,0,48439,12692

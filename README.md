@@ -67,7 +67,7 @@ so they are estimates.
 | Release | Commit | What changed | Run record |
 |---|---|---|---|
 | 1.0 | `929162c` | first release | `runs/release-1.0.rst` |
-| 1.1 | named in its run record | register-file clocks gated by their enables, power grid with each M6 strap under its rail's M8 strap, the block's share of the drop held to 1.5%, M8 obstructed in the abstract, timing models of scan shift | `runs/release-1.1.rst` |
+| 1.1 | `3cbf327` | register-file clocks gated by their enables, power grid with each M6 strap under its rail's M8 strap, the block's share of the drop held to 1.5%, M8 obstructed in the abstract, timing models of scan shift | `runs/release-1.1.rst` |
 
 Each release builds from a checkout of its own commit with `make release`,
 which rebuilds the layout, runs the release sign-off, the own checks, the
