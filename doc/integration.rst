@@ -431,7 +431,9 @@ pins, has the other 1.5% (10.5 mV). The block's analysis holds its M9
 straps at one potential, so the chip's share includes the drop along
 those straps between the chip's own contacts on them. The top must
 contact every M9 strap of each rail at least every 25 um along it, which
-costs 0.9 mV at the block's current. From run signoff-5 (commit 06a588d), as estimates:
+costs 0.9 mV at the block's current. A chip grid that keeps to 1.5% therefore
+meets the 3% with any block figure up to 1.5%. From run signoff-5
+(commit 06a588d), as estimates:
 
 .. list-table::
    :header-rows: 1
@@ -443,14 +445,14 @@ costs 0.9 mV at the block's current. From run signoff-5 (commit 06a588d), as est
      - Left to the chip's grid
    * - VDD
      - 1.07% (7.5 mV)
-     - ring station 0's ring drivers; macros 0.45%
+     - ring station 0's ring drivers (macros 0.45%)
      - 113 mA
-     - 1.5% (10.5 mV), of which 0.9 mV along the M9 straps
+     - 1.93% (13.5 mV) by this run, 1.5% by the specification
    * - VSS
      - 0.88% (6.1 mV)
-     - ring station 0's ring drivers; macros 0.45%
+     - ring station 0's ring drivers (macros 0.45%)
      - 113 mA
-     - 1.5% (10.5 mV), of which 0.9 mV along the M9 straps
+     - 2.12% (14.9 mV) by this run, 1.5% by the specification
 
 Keep-outs and routing blockages
 -------------------------------
