@@ -40,15 +40,14 @@ $(1)/$(TOP).synth.v: $(2)
 	cat $(1)/cell_classes.txt
 endef
 
-$(eval $(call synth_run,$(SYNTH_DIR),$(STAMP_DIR)/synth.sha256,$(FROZEN_RTL_FILES)))
-$(eval $(call synth_run,$(ECO_SYNTH_DIR),$(STAMP_DIR)/eco_synth.sha256,$(RTL_FILES)))
+$(eval $(call synth_run,$(SYNTH_DIR),$(STAMP_DIR)/synth.sha256,$(RTL_FILES)))
 
 # equivalence: the netlist in EQ_NETLIST against the RTL; scan ports that layout adds are left out of both
 # layout repair may take SLVT cells, so the check reads both thresholds whatever synthesis used
 EQ_CELL_LIBS := $(call cell_libs,L SL) $(MACRO_LIBS)
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_SYNTH_DIR ?= $(SYNTH_DIR)
-EQ_RTL_FILES ?= $(FROZEN_RTL_FILES)
+EQ_RTL_FILES ?= $(RTL_FILES)
 EQ_NAME ?= synth
 EQ_DROP_PORTS ?=
 EQ_CONSTANTS ?= {}
@@ -97,69 +96,3 @@ build/sim/$(SIM_TEST).$(SIM_SEED).log: $(STAMP_DIR)/bench.sha256 build/sim/cells
 PNR_THREADS ?= 4
 PNR_HOOKS := tools/layout_hooks.tcl
 PNR = LAYOUT_HOOKS=$(PNR_HOOKS) $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS)
-
-# The checker compares the ECO's new netlist with the netlist of the
-# release, register by register, and names the nets where a change mends
-# every difference. Exit 1 (not equal) is the expected answer here.
-ECO_DIAGNOSIS_DIR := build/eco/diagnosis
-ECO_DIAGNOSIS_WALL_S ?= 1200
-$(ECO_DIAGNOSIS_DIR)/report.json: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST)
-	rm -rf $(ECO_DIAGNOSIS_DIR)
-	mkdir -p $(ECO_DIAGNOSIS_DIR)/in
-	cp $(ECO_SYNTH_NETLIST) $(ECO_DIAGNOSIS_DIR)/in/new.v
-	cp $(SYNTH_NETLIST) $(ECO_DIAGNOSIS_DIR)/in/release.v
-	cd $$(realpath $(ECO_DIAGNOSIS_DIR)) && timeout $$(($(ECO_DIAGNOSIS_WALL_S) + 300)) \
-	  $(EQCHECK) in/new.v in/release.v --top $(TOP) $(addprefix --lib ,$(EQ_CELL_LIBS)) --paired \
-	  --clock core_clk --clock fab_clk --threads $(EQ_THREADS) --wall $(ECO_DIAGNOSIS_WALL_S) \
-	  --report report.json --log eqcheck.log >eqcheck.out 2>&1; \
-	  status=$$?; grep -A8 'INCONCLUSIVE\|NOT EQUIVALENT\|EQUIVALENT' eqcheck.out | head -n 12; \
-	  if [ $$status -eq 0 ]; then echo "the new netlist equals the release's: the patch changes nothing" >&2; exit 1; fi; \
-	  test -s report.json || { echo "the checker wrote no report (exit $$status)" >&2; exit 1; }
-
-# The ECO's netlist against the new netlist, register by register, with
-# scan held off: exit 0 only if every register, clock gate, macro pin and
-# output is proved equal. ECO_CHECK_NETLIST names the netlist, ECO_CHECK_DIR
-# the folder, whose report.json the derivation reads when they differ.
-ECO_CHECK_DIR ?= build/eco/check
-ECO_CHECK_NETLIST ?= $(BLOCK_DIR)/$(TOP).final.v
-define eco_check
-	rm -rf $(1)
-	mkdir -p $(1)/in
-	python3 scripts/drop_ports.py $(ECO_SYNTH_NETLIST) $(1)/in/new.v scan_out
-	python3 scripts/bypass_lockups.py $(2) $(1)/in/lockups_bypassed.v
-	python3 scripts/drop_ports.py $(1)/in/lockups_bypassed.v $(1)/in/patched.v scan_out
-	sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBS@|$(EQ_LIBS)|" -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@BUDGET@|$(EQ_BUDGET_S)|' \
-	  tools/eqcheck_eco.yaml >$(1)/job.yaml
-	cd $$(realpath $(1)) && timeout $$(($(EQ_BUDGET_S) + 300)) $(EQCHECK) --config job.yaml >eqcheck.out 2>&1; \
-	  echo $$? >status; grep -h 'Verdict' eqcheck.out || true
-endef
-
-.PHONY: eco-check eco-points
-eco-check: $(ECO_CHECK_NETLIST) $(ECO_SYNTH_NETLIST) tools/eqcheck_eco.yaml scripts/bypass_lockups.py scripts/drop_ports.py
-	$(call eco_check,$(ECO_CHECK_DIR),$(ECO_CHECK_NETLIST))
-	@test "$$(cat $(ECO_CHECK_DIR)/status)" = 0 \
-	  || { echo "eco: $(ECO_CHECK_NETLIST) is not proved equal to the new netlist (exit $$(cat $(ECO_CHECK_DIR)/status))" >&2; exit 1; }
-
-# The inputs whose function changes, found round by round: each round
-# mends the failing points of every report so far at their own pins, and
-# the checker compares the result again, until it finds no difference.
-ECO_ROUNDS ?= 16
-eco-points: $(ECO_SYNTH_NETLIST) $(ECO_DIAGNOSIS_DIR)/report.json $(FLOW_DIR)/$(TOP).final.v
-	mkdir -p build/eco/rounds
-	reports="$(ECO_DIAGNOSIS_DIR)/report.json"; \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  $(PYTHON) scripts/eco_netlist.py --new $(ECO_SYNTH_NETLIST) --layout $(FLOW_DIR)/$(TOP).final.v \
-	    --liberty $(EQ_CELL_LIBS) --macros $(MACRO_NAMES) --diagnosis $$reports \
-	    --write-points build/eco/rounds/points_$$round.txt --output build/eco/rounds/change_$$round.tcl \
-	    --netlist build/eco/rounds/netlist_$$round.v || exit 1; \
-	  $(MAKE) --no-print-directory eco-round ROUND=$$round || exit 1; \
-	  if [ "$$(cat build/eco/rounds/check_$$round/status)" = 0 ]; then \
-	    cp build/eco/rounds/points_$$round.txt eco/netlist_points.txt; \
-	    echo "eco: round $$round proved equal; eco/netlist_points.txt written"; exit 0; \
-	  fi; \
-	  reports="$$reports build/eco/rounds/check_$$round/report.json"; \
-	done; \
-	echo "eco: no proof after $(ECO_ROUNDS) rounds" >&2; exit 1
-
-eco-round:
-	$(call eco_check,build/eco/rounds/check_$(ROUND),build/eco/rounds/netlist_$(ROUND).v)
