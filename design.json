@@ -1,24 +1,24 @@
 {
   "top": "crx_ingress",
   "files": [
-    "build/eco/rtl/crx_pkg.sv",
-    "build/eco/rtl/crx_sync.sv",
-    "build/eco/rtl/crx_reset_sync.sv",
-    "build/eco/rtl/crx_clock_gate.sv",
-    "build/eco/rtl/crx_sram_64x64.sv",
-    "build/eco/rtl/crx_sram_128x64.sv",
-    "build/eco/rtl/crx_tlp_rx.sv",
-    "build/eco/rtl/crx_parser.sv",
-    "build/eco/rtl/crx_classifier.sv",
-    "build/eco/rtl/crx_header_queue.sv",
-    "build/eco/rtl/crx_payload_buffer.sv",
-    "build/eco/rtl/crx_hazard_table.sv",
-    "build/eco/rtl/crx_egress.sv",
-    "build/eco/rtl/crx_ring_station.sv",
-    "build/eco/rtl/crx_ahb_regs.sv",
-    "build/eco/rtl/crx_reg_bridge.sv",
-    "build/eco/rtl/crx_counters.sv",
-    "build/eco/rtl/crx_ingress.sv"
+    "rtl/crx_pkg.sv",
+    "rtl/crx_sync.sv",
+    "rtl/crx_reset_sync.sv",
+    "rtl/crx_clock_gate.sv",
+    "rtl/crx_sram_64x64.sv",
+    "rtl/crx_sram_128x64.sv",
+    "rtl/crx_tlp_rx.sv",
+    "rtl/crx_parser.sv",
+    "rtl/crx_classifier.sv",
+    "rtl/crx_header_queue.sv",
+    "rtl/crx_payload_buffer.sv",
+    "rtl/crx_hazard_table.sv",
+    "rtl/crx_egress.sv",
+    "rtl/crx_ring_station.sv",
+    "rtl/crx_ahb_regs.sv",
+    "rtl/crx_reg_bridge.sv",
+    "rtl/crx_counters.sv",
+    "rtl/crx_ingress.sv"
   ],
   "inc": [],
   "clocks": [

@@ -75,7 +75,7 @@ module crx_ahb_regs
   assign transfer = ahb_hsel && ahb_hready && (ahb_htrans == TRANS_NONSEQ || ahb_htrans == TRANS_SEQ);
   assign size_error = ahb_hsize != SIZE_WORD;
   assign alignment_error = ahb_haddr[1:0] != 2'b00;
-  assign address_mapped = ahb_haddr[11:2] <= REG_HAZARD_WAITS[11:2] && ahb_haddr[11:2] != REG_GAP[11:2];
+  assign address_mapped = ahb_haddr[11:2] <= REG_TLP_POISONED[11:2] && ahb_haddr[11:2] != REG_GAP[11:2];
   assign address_core = ahb_haddr[11:2] != REG_ID[11:2];
   assign transfer_error = size_error || alignment_error || !address_mapped || (address_core && core_reset_seen);
 

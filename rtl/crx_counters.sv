@@ -13,12 +13,13 @@ module crx_counters
     input  logic [2:0]       ev_msg_rsp,
     input  logic [1:0]       ev_retire_errors,
     input  logic             ev_hazard_wait,
+    input  logic             ev_tlp_poisoned,
 
-    input  logic [8:0]       counter_clear,
-    output logic [8:0][31:0] counter_values
+    input  logic [9:0]       counter_clear,
+    output logic [9:0][31:0] counter_values
 );
 
-  logic [8:0][2:0] increment;
+  logic [9:0][2:0] increment;
 
   function automatic int counter_index(input logic [11:0] offset);
     return (int'(offset) - int'(REG_TLP_ACCEPTED)) / 4;
@@ -34,9 +35,10 @@ module crx_counters
   assign increment[counter_index(REG_MSG_RSP)]       = ev_msg_rsp;
   assign increment[counter_index(REG_RETIRE_ERRORS)] = {1'd0, ev_retire_errors};
   assign increment[counter_index(REG_HAZARD_WAITS)]  = {2'd0, ev_hazard_wait};
+  assign increment[counter_index(REG_TLP_POISONED)]  = {2'd0, ev_tlp_poisoned};
 
   // a clear in the same cycle as events wins
-  for (genvar i = 0; i < 9; i++) begin : g_counter
+  for (genvar i = 0; i < 10; i++) begin : g_counter
     always_ff @(posedge clk) begin
       if (logic_reset || counter_clear[i]) begin
         counter_values[i] <= '0;

@@ -143,6 +143,7 @@ module crx_ingress #(
   logic       ev_tlp_accepted;
   logic       ev_tlp_dropped;
   logic       ev_tlp_malformed;
+  logic       ev_tlp_poisoned;
   logic       ev_msg_discarded;
   logic [2:0] ev_msg_req;
   logic [2:0] ev_msg_snp;
@@ -158,8 +159,8 @@ module crx_ingress #(
   logic             reg_ack;
   logic [31:0]      reg_read_data;
   logic             core_in_reset;
-  logic [8:0][31:0] counter_values;
-  logic [8:0]       counter_clear;
+  logic [9:0][31:0] counter_values;
+  logic [9:0]       counter_clear;
 
   crx_reset_sync u_core_reset (
       .clk        (core_clk),
@@ -191,7 +192,8 @@ module crx_ingress #(
       .cfg_msg_code    (cfg_msg_code),
       .ev_tlp_accepted (ev_tlp_accepted),
       .ev_tlp_dropped  (ev_tlp_dropped),
-      .ev_tlp_malformed(ev_tlp_malformed)
+      .ev_tlp_malformed(ev_tlp_malformed),
+      .ev_tlp_poisoned (ev_tlp_poisoned)
   );
 
   crx_parser u_parser (
@@ -462,6 +464,7 @@ module crx_ingress #(
       .ev_msg_rsp      (ev_msg_rsp),
       .ev_retire_errors(ev_retire_errors),
       .ev_hazard_wait  (ev_hazard_wait),
+      .ev_tlp_poisoned (ev_tlp_poisoned),
       .counter_clear   (counter_clear),
       .counter_values  (counter_values)
   );

@@ -33,6 +33,7 @@ package crx_pkg;
   localparam logic [11:0] REG_MSG_RSP       = 12'h038;
   localparam logic [11:0] REG_RETIRE_ERRORS = 12'h03C;
   localparam logic [11:0] REG_HAZARD_WAITS  = 12'h040;
+  localparam logic [11:0] REG_TLP_POISONED  = 12'h044;
 
   localparam logic [15:0] RESET_VENDOR_ID = 16'h1E2C;
   localparam logic [7:0]  RESET_MSG_CODE  = 8'h7F;

@@ -22,8 +22,8 @@ module crx_reg_bridge
     output logic [5:0]       cfg_credit_rsp,
     input  logic [5:0]       status_entries,
 
-    input  logic [8:0][31:0] counter_values,
-    output logic [8:0]       counter_clear
+    input  logic [9:0][31:0] counter_values,
+    output logic [9:0]       counter_clear
 );
 
   localparam logic [5:0] CREDIT_MAX = 6'(HAZARD_ENTRIES);
@@ -145,7 +145,7 @@ module crx_reg_bridge
 
   // counter clear
   always_comb begin
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < 10; i++) begin
       counter_clear[i] = write_operation && address == COUNTER_FIRST + 5'(i);
     end
   end
@@ -161,7 +161,7 @@ module crx_reg_bridge
       REG_STATUS[6:2]:     read_value = {26'd0, status_entries};
       default:             read_value = '0;
     endcase
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < 10; i++) begin
       if (address == COUNTER_FIRST + 5'(i)) begin
         read_value = counter_values[i];
       end

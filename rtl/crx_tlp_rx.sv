@@ -23,7 +23,8 @@ module crx_tlp_rx (
 
     output logic         ev_tlp_accepted,
     output logic         ev_tlp_dropped,
-    output logic         ev_tlp_malformed
+    output logic         ev_tlp_malformed,
+    output logic         ev_tlp_poisoned
 );
 
   localparam int BEAT_BITS = 530;
@@ -116,6 +117,11 @@ module crx_tlp_rx (
                       & cfg_enable;
   assign header_length = {head_data[17:16], head_data[31:24]};
 
+  // poisoned data
+  logic header_poisoned;
+
+  assign header_poisoned = head_data[22];
+
   // dword pattern
   logic       dw_prefix;
   logic       dw_full;
@@ -138,14 +144,16 @@ module crx_tlp_rx (
   logic missing_eop;
   logic start_accept;
   logic start_drop;
+  logic start_poisoned;
   logic continue_beat;
   logic present;
   logic abort_beat;
   logic take;
 
   assign missing_eop   = head_sop & in_accepted;
-  assign start_accept  = head_sop & !in_accepted & header_match;
-  assign start_drop    = head_sop & !in_accepted & !header_match;
+  assign start_accept   = head_sop & !in_accepted & header_match & !header_poisoned;
+  assign start_drop     = head_sop & !in_accepted & !header_match;
+  assign start_poisoned = head_sop & !in_accepted & header_match & header_poisoned;
   assign continue_beat = !head_sop & in_accepted;
   assign present       = missing_eop | start_accept | continue_beat;
 
@@ -238,10 +246,12 @@ module crx_tlp_rx (
       ev_tlp_accepted  <= 1'b0;
       ev_tlp_dropped   <= 1'b0;
       ev_tlp_malformed <= 1'b0;
+      ev_tlp_poisoned  <= 1'b0;
     end else begin
       ev_tlp_accepted  <= take & rx_first;
       ev_tlp_dropped   <= head_valid & start_drop;
       ev_tlp_malformed <= abort_seen | length_bad;
+      ev_tlp_poisoned  <= head_valid & start_poisoned;
     end
   end
 
