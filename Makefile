@@ -1,31 +1,27 @@
 TOP := crx_ingress
-CONFIG := signoff/$(TOP).toml
+# the level that this checkout's flow builds: the 1.0 GHz grade
+GRADE := crx_ingress_1ghz
+CONFIG := signoff/$(GRADE).toml
 
 design_field = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES := $(call design_field,design["files"])
-ECO_RTL_DIR := build/eco/rtl
-FROZEN_RTL_FILES := $(patsubst $(ECO_RTL_DIR)/%,rtl/%,$(RTL_FILES))
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 BENCH_TOP := $(call design_field,[design["bench"]["top"]])
 BENCH_FILES := $(call design_field,design["bench"]["files"])
 MACRO_MODELS := $(wildcard tb/models/*.sv)
-SDC_FUNC := constraints/$(TOP).func.sdc
-SDC_SHIFT := constraints/$(TOP).shift.sdc
+SDC_FUNC := constraints/$(GRADE).func.sdc
+SDC_SHIFT := constraints/$(GRADE).shift.sdc
 
-# the base layout of release 1.1, and the layout that is signed off and
-# handed over: the ECO's on it
 FLOW_DIR ?= build/flow
-BLOCK_DIR := build/eco/flow
+BLOCK_DIR := build/flow
 
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
-ECO_SYNTH_DIR := build/eco/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).synth.v
 STAMP_DIR := build/stamps
 EARLY_INPUT ?= $(SYNTH_NETLIST)
+EARLY_CONFIG ?= $(CONFIG)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eco-synth eco-rtl eco-equiv equiv equiv-placed bench early model place signoff ci cases bench-mutants early-placed clean views handoff release FORCE
+.PHONY: all synth equiv equiv-placed bench early model place signoff ci cases bench-mutants early-placed clean views handoff release FORCE
 
 all: synth
 
@@ -38,60 +34,73 @@ endef
 
 include tools/tools.mk
 
-$(STAMP_DIR)/synth.sha256: design.json $(FROZEN_RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES) FORCE
+$(STAMP_DIR)/synth.sha256: design.json $(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES) FORCE
 	$(call content_stamp,$(SYNTH_VT) $(SLVT_MAX_PCT))
-
-$(STAMP_DIR)/eco_synth.sha256: design.json $(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES) FORCE
-	$(call content_stamp,$(SYNTH_VT) $(SLVT_MAX_PCT))
-
-# The RTL of release 1.1 in rtl/ stays frozen, so that its layout can be
-# rebuilt. The ECO's RTL change is a patch, applied to a copy.
-$(ECO_RTL_DIR)/patched: $(FROZEN_RTL_FILES) $(ECO_PATCHES)
-	rm -rf $(ECO_RTL_DIR)
-	mkdir -p $(ECO_RTL_DIR)
-	cp $(FROZEN_RTL_FILES) $(ECO_RTL_DIR)/
-	for patch in $(ECO_PATCHES); do \
-	  patch --quiet --forward -p1 -d $(dir $(ECO_RTL_DIR)) <$$patch || { echo "$$patch does not apply to rtl/" >&2; exit 1; }; \
-	done
-	touch $@
-
-$(RTL_FILES): $(ECO_RTL_DIR)/patched
-	@test -s $@
 
 $(STAMP_DIR)/bench.sha256: design.json $(CONFIG) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(wildcard tests/cases/*) FORCE
 	$(call content_stamp,)
 
-$(STAMP_DIR)/early.sha256: $(CONFIG) signoff/$(TOP).limits.toml $(SDC_FUNC) $(SDC_SHIFT) $(EARLY_INPUT) FORCE
-	$(call content_stamp,$(EARLY_INPUT))
+$(STAMP_DIR)/early-$(basename $(notdir $(EARLY_CONFIG))).sha256: $(EARLY_CONFIG) $(wildcard constraints/*.sdc) $(EARLY_INPUT) FORCE
+	$(call content_stamp,$(EARLY_CONFIG) $(EARLY_INPUT))
 
-# synthesis and equivalence, of the frozen RTL for the base layout and of the patched RTL for the ECO
+# synthesis and equivalence
 synth: $(SYNTH_NETLIST)
-
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-eco-rtl: $(ECO_RTL_DIR)/patched
 
 equiv: $(EQ_DIR)/pass
 
-eco-equiv: $(ECO_SYNTH_NETLIST)
-	$(MAKE) equiv EQ_NAME=eco EQ_NETLIST=$(ECO_SYNTH_NETLIST) EQ_SYNTH_DIR=$(ECO_SYNTH_DIR) EQ_RTL_FILES='$(RTL_FILES)'
-
-PLACED_NETLIST ?= build/flow/$(TOP).placed.v
+PLACED_NETLIST ?= $(FLOW_DIR)/$(TOP).placed.v
 equiv-placed: place
 	$(MAKE) equiv EQ_NAME=placed EQ_NETLIST=$(PLACED_NETLIST) EQ_DROP_PORTS=scan_out EQ_CONSTANTS='{scan_en: 0}'
 
 # sign-off subsets
 bench: build/signoff/bench/pass
 
-build/signoff/bench/pass: $(STAMP_DIR)/bench.sha256 $(ECO_RTL_DIR)/patched
+build/signoff/bench/pass: $(STAMP_DIR)/bench.sha256
 	signoff run $(CONFIG) --only design,bench --out $(@D)
 	touch $@
 
-early: build/signoff/early/pass
+EARLY_DIR = build/signoff/early-$(basename $(notdir $(EARLY_CONFIG)))
+early: $(EARLY_DIR)/pass
 
-build/signoff/early/pass: $(STAMP_DIR)/early.sha256
-	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(@D)
+$(EARLY_DIR)/pass: $(STAMP_DIR)/early-$(basename $(notdir $(EARLY_CONFIG))).sha256
+	signoff run $(EARLY_CONFIG) --early $(EARLY_INPUT) --out $(@D)
 	touch $@
+
+# The 900 MHz block is release 1.2, rebuilt from that release's own
+# commit in a worktree: release 1.1's layout from its frozen inputs, then
+# the ECO. Its routed DEF must keep the digest in release 1.2's record.
+RELEASE_900 := 5f14b4d
+RELEASE_900_RECORD := runs/release-1.2.rst
+RELEASE_900_DIR := build/release-1.2
+RELEASE_900_BLOCK := $(RELEASE_900_DIR)/build/eco/flow
+RELEASE_900_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(RELEASE_900_DIR)
+.PHONY: release-900-tree release-900-synth release-900
+
+release-900-tree:
+	@git cat-file -e $(RELEASE_900)^{commit} 2>/dev/null \
+	  || { echo "release-900: commit $(RELEASE_900) of release 1.2 is not in this checkout" >&2; exit 1; }
+	@commit=$$(git rev-parse $(RELEASE_900)^{commit}); \
+	  if [ -e $(RELEASE_900_DIR)/.git ] && [ "$$(git -C $(RELEASE_900_DIR) rev-parse HEAD)" = "$$commit" ] \
+	    && [ -z "$$(git -C $(RELEASE_900_DIR) status --porcelain --untracked-files=no)" ]; then \
+	    echo "release-900: worktree $(RELEASE_900_DIR) at $(RELEASE_900)"; \
+	  else \
+	    rm -rf $(RELEASE_900_DIR); git worktree prune; \
+	    git worktree add --detach $(RELEASE_900_DIR) $$commit >/dev/null 2>&1 \
+	      || { echo "release-900: no worktree of $(RELEASE_900) at $(RELEASE_900_DIR)" >&2; exit 1; }; \
+	    echo "release-900: worktree $(RELEASE_900_DIR) made at $(RELEASE_900)"; \
+	  fi
+
+release-900-synth: release-900-tree
+	$(RELEASE_900_MAKE) eco-synth
+
+release-900: release-900-tree
+	$(RELEASE_900_MAKE) eco eco-check
+	@expected=$$(tr '\n' ' ' <$(RELEASE_900_RECORD) | sed -n "s/.*ECO's routed DEF has the SHA-256 digest *\`\`\([0-9a-f]\{64\}\)\`\`.*/\1/p"); \
+	  actual=$$(sha256sum $(RELEASE_900_BLOCK)/final.def | cut -d' ' -f1); \
+	  test -n "$$expected" || { echo "release-900: $(RELEASE_900_RECORD) holds no digest of the routed DEF" >&2; exit 1; }; \
+	  test "$$expected" = "$$actual" \
+	    || { echo "release-900: the routed DEF ($$actual) is not release 1.2's ($$expected)" >&2; exit 1; }; \
+	  echo "release-900: routed DEF is release 1.2's, $$actual"
 
 # formal model of the protocol
 ifneq ($(wildcard formal/model.mk),)
@@ -111,36 +120,64 @@ place:
 	@exit 1
 endif
 include flow/views.mk
-include flow/eco.mk
 
 # checks of the project's own
 include scripts/checks.mk
+include verif/verif.mk
 
-# whole sign-off, outside CI: the layout from a clean checkout, the command, then the own checks
+# Whole sign-off, outside CI: both levels from a clean checkout, the
+# command on each, one after the other, then the own checks of each.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-signoff: eco eco-check
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP); status=$$?; \
-	$(MAKE) --no-print-directory own-checks CHECKS_DEF=$(BLOCK_DIR)/final.def SCAN_CHAINS=$(BLOCK_DIR)/scan_chains.txt \
-	  BENCH_REPORT_DIR=build/signoff/$(TOP) || status=1; \
+signoff: release-900 final
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(GRADE) || status=1; \
+	$(MAKE) --no-print-directory level-checks-900 || status=1; \
+	$(MAKE) --no-print-directory level-checks || status=1; \
+	exit $$status
+
+# the own checks of the 900 MHz block's layout, with its release's floorplan check and clock report
+level-checks-900:
+	status=0; \
+	$(MAKE) --no-print-directory own-checks LEVEL=$(TOP) CHECKS_DEF=$(RELEASE_900_BLOCK)/final.def \
+	  SCAN_CHAINS=$(RELEASE_900_BLOCK)/scan_chains.txt BENCH_REPORT_DIR=build/signoff/$(TOP) || status=1; \
+	$(RELEASE_900_MAKE) check-floorplan || status=1; \
+	$(RELEASE_900_MAKE) clock-report FLOW_DIR=build/eco/flow || status=1; \
+	exit $$status
+
+# the own checks of the grade's layout, its floorplan check and clock report
+level-checks:
+	status=0; \
+	$(MAKE) --no-print-directory own-checks LEVEL=$(GRADE) CHECKS_DEF=$(BLOCK_DIR)/final.def \
+	  SCAN_CHAINS=$(BLOCK_DIR)/scan_chains.txt BENCH_REPORT_DIR=build/signoff/$(GRADE) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-report FLOW_DIR=$(BLOCK_DIR) || status=1; \
 	exit $$status
 
+.PHONY: level-checks level-checks-900 bench-900 early-900
+
 # continuous integration: every step runs, and the summary line counts them
-CI_STEPS := cases bench-mutants synth equiv place equiv-placed early-placed eco-synth eco-equiv
+CI_STEPS := cases bench-mutants bench-900 synth equiv place equiv-placed early-placed early-900
 CI_JOBS ?= 8
 
 cases:
 	python3 model/crx_model.py --selftest
 	python3 model/crx_model.py --check tests/cases
+	python3 model/crx_model.py --bandwidth tests/cases
 
-bench-mutants: eco-rtl
+bench-mutants:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
 
+bench-900:
+	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(CI_JOBS) --out build/signoff/ci-900
+
 early-placed: place
-	$(MAKE) early EARLY_INPUT=build/flow/placed.def
+	$(MAKE) early EARLY_INPUT=$(FLOW_DIR)/placed.def
+
+early-900: release-900-synth
+	$(MAKE) early EARLY_CONFIG=signoff/$(TOP).toml EARLY_INPUT=$(RELEASE_900_DIR)/build/eco/synth/$(TOP).synth.v
 
 ci:
 	@passed=0; failed=0; \

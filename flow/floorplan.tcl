@@ -36,19 +36,17 @@ foreach inst [[block] getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# core 1.5 times as tall as wide at the starting utilization
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area / $core_aspect) / (4 * $site_width)) * 4 * $site_width}]
-set core_height [expr {round($core_aspect * $core_width / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+# the outline is fixed; the cells must fit it at the starting utilization
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "cells %.1f um2 with %d flops as scan flops, macros %.1f um2" $cell_area $flop_count $macro_area]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-  $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
+if {$utilization > $core_utilization_max} {
+  fail [format "starting utilization %.1f%% is over %.0f%%" [expr {100.0 * $utilization}] [expr {100.0 * $core_utilization_max}]]
+}
 
 set file [open $reports_dir/floorplan.txt w]
 puts $file "cell_area_um2 [format %.2f $cell_area]"
@@ -58,6 +56,7 @@ puts $file "core_width_um [format %.3f $core_width]"
 puts $file "core_height_um [format %.3f $core_height]"
 puts $file "die_width_um [format %.3f $die_width]"
 puts $file "die_height_um [format %.3f $die_height]"
+puts $file "utilization [format %.4f $utilization]"
 close $file
 
 initialize_floorplan -site $site \

@@ -152,6 +152,16 @@ foreach pass {1 2} {
 }
 puts "FLOW cells joined to the egress fence: $joined"
 
+# The registers of the west pins are clocked after the mean arrival that
+# the port delays count from, and each of their inputs takes about 40 ps
+# of hold delay once the tree stands. At the 1.0 GHz period synthesis puts
+# more logic beside them, and hold repair then found no free sites there.
+# Padding keeps sites free beside each register through placement; the
+# clock-tree stage, which sets no padding, fills them with the hold cells.
+set west_registers [get_cells u_tlp_rx.pin_beat*]
+set_placement_padding -instances $west_registers -left $west_hold_room_sites -right $west_hold_room_sites
+puts "FLOW west pin registers padded for hold cells: [llength $west_registers], $west_hold_room_sites sites a side"
+
 # global placement from the stitched places
 # Timing-driven weighting is for the hazard loop and the one-cycle paths
 # from the queue banks. Routability-driven inflation is for the rotator,

@@ -36,8 +36,10 @@ set sync_first_stage {(^|\.)stage_1(\[[0-9]+\])?(\$|$)}
 
 # floorplan
 set site              asap7sc7p5t
-set core_utilization  0.46
-set core_aspect       1.5
+# the outline of the 900 MHz block, so that the grade takes its place
+set die_width         135.648
+set die_height        203.580
+set core_utilization_max 0.48
 set core_margin_x     2.16
 set core_margin_y     3.24
 set tap_master        TAPCELL_ASAP7_75t_L
@@ -83,6 +85,7 @@ set scan_group_tile   10
 # each unit stays compact; the parser band keeps its own lower cap.
 set place_density     0.62
 set timing_setup_margin 10
+set west_hold_room_sites 3
 set tie_fanout        16
 
 # corners from the clock tree on, macros typical in both

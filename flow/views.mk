@@ -1,3 +1,5 @@
+# the views carry the level's name; the cell in them keeps the module's
+VIEW_NAME := $(GRADE)
 VIEWS_DIR := build/views
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEWS_CHECKS := $(VIEWS_DIR)/checks
@@ -13,17 +15,17 @@ SUPPLY_PIN_LAYER := M9
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
 
-VIEW_GDS := $(VIEWS_DIR)/$(TOP).gds
-VIEW_LEF := $(VIEWS_DIR)/$(TOP).lef
+VIEW_GDS := $(VIEWS_DIR)/$(VIEW_NAME).gds
+VIEW_LEF := $(VIEWS_DIR)/$(VIEW_NAME).lef
 # the functional models keep the names of the first release, the others carry their mode
-view_lib = $(VIEWS_DIR)/$(TOP)$(if $(filter-out func,$(1)),_$(1))_$(2).lib
+view_lib = $(VIEWS_DIR)/$(VIEW_NAME)$(if $(filter-out func,$(1)),_$(1))_$(2).lib
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(mode),$(corner))))
-VIEW_MODEL_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).model.sdc)
-VIEW_NETLIST := $(VIEWS_DIR)/$(TOP).v
-VIEW_PG_NETLIST := $(VIEWS_DIR)/$(TOP).pg.v
-VIEW_SPEF := $(VIEWS_DIR)/$(TOP).spef
-VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
-VIEW_PINS := $(VIEWS_DIR)/$(TOP).pins.txt
+VIEW_MODEL_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(VIEW_NAME).$(mode).model.sdc)
+VIEW_NETLIST := $(VIEWS_DIR)/$(VIEW_NAME).v
+VIEW_PG_NETLIST := $(VIEWS_DIR)/$(VIEW_NAME).pg.v
+VIEW_SPEF := $(VIEWS_DIR)/$(VIEW_NAME).spef
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(VIEW_NAME).$(mode).sdc)
+VIEW_PINS := $(VIEWS_DIR)/$(VIEW_NAME).pins.txt
 VIEW_FILES := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_NETLIST) $(VIEW_PG_NETLIST) $(VIEW_SPEF) $(VIEW_SDCS) $(VIEW_PINS)
 VIEW_CHECK_FILES := $(addprefix $(VIEWS_CHECKS)/,gds.txt lef.txt $(foreach mode,$(VIEW_MODES),liberty_$(mode).txt) \
   netlist.txt spef.txt $(foreach mode,$(VIEW_MODES),sdc_$(mode).txt))
@@ -73,7 +75,7 @@ $(VIEWS_CHECKS)/lef.txt: $(VIEW_LEF)
 
 $(VIEW_PINS): $(VIEWS_DEF) scripts/pin_table.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/pin_table.py --def $< --csv $(VIEWS_DIR)/$(TOP).pins.csv >$@.new
+	$(PYTHON) scripts/pin_table.py --def $< --csv $(VIEWS_DIR)/$(VIEW_NAME).pins.csv >$@.new
 	mv $@.new $@
 
 # netlists, without and with supply ports
@@ -95,14 +97,14 @@ $(VIEWS_CHECKS)/spef.txt: $(VIEW_SPEF) scripts/views_check.py scripts/pin_table.
 	mv $@.new $@
 
 # timing models, one session a mode and corner, from the mode's SDC without drivers
-$(VIEW_MODEL_SDCS): $(VIEWS_DIR)/$(TOP).%.model.sdc: constraints/$(TOP).%.sdc scripts/views_sdc.py
+$(VIEW_MODEL_SDCS): $(VIEWS_DIR)/$(VIEW_NAME).%.model.sdc: constraints/$(VIEW_NAME).%.sdc scripts/views_sdc.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/views_sdc.py $< $@
 
 # $(call view_model,MODE,CORNER)
 define view_model
-$(call view_lib,$(1),$(2)): $(VIEWS_SOURCE) $(VIEW_SPEF) $(VIEWS_DIR)/$(TOP).$(1).model.sdc flow/views_model.tcl $(VIEWS_COMMON)
-	$$(call view_session,flow/views_model.tcl,model_$(1)_$(2),VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEWS_DIR)/$(TOP).$(1).model.sdc VIEW_LIB=$$@)
+$(call view_lib,$(1),$(2)): $(VIEWS_SOURCE) $(VIEW_SPEF) $(VIEWS_DIR)/$(VIEW_NAME).$(1).model.sdc flow/views_model.tcl $(VIEWS_COMMON)
+	$$(call view_session,flow/views_model.tcl,model_$(1)_$(2),VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEWS_DIR)/$(VIEW_NAME).$(1).model.sdc VIEW_LIB=$$@)
 	@test -s $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
@@ -122,7 +124,7 @@ $(VIEWS_CHECKS)/liberty_%.txt: $(VIEWS_LOGS)/liberty_read.log $(VIEWS_DEF) scrip
 	mv $@.new $@
 
 # each mode's constraints with clocks propagated, read back in a fresh session
-$(VIEW_SDCS): $(VIEWS_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc $(VIEWS_SOURCE) $(VIEW_SPEF) \
+$(VIEW_SDCS): $(VIEWS_DIR)/$(VIEW_NAME).%.sdc: constraints/$(VIEW_NAME).%.sdc $(VIEWS_SOURCE) $(VIEW_SPEF) \
   flow/views_sdc.tcl flow/views_sdc_check.tcl flow/views_load.tcl $(VIEWS_COMMON)
 	$(call view_session,flow/views_sdc.tcl,sdc_$*,VIEW_SPEF=$(VIEW_SPEF) VIEW_MODE_SDC=$< VIEW_SDC=$@.new)
 	$(call view_session,flow/views_sdc_check.tcl,sdc_$*_read,VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$@.new)
@@ -134,12 +136,12 @@ $(VIEW_SDCS): $(VIEWS_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc $(VIEWS_SOURCE
 	  sed 's/^VIEWS /  /' $(VIEWS_WORK)/sdc_$*_slack.txt; } >$(VIEWS_CHECKS)/sdc_$*.txt
 	mv $@.new $@
 
-$(VIEWS_CHECKS)/sdc_%.txt: $(VIEWS_DIR)/$(TOP).%.sdc
+$(VIEWS_CHECKS)/sdc_%.txt: $(VIEWS_DIR)/$(VIEW_NAME).%.sdc
 	@test -s $@ || { echo "views: $@ is missing, remove $< to check it again" >&2; exit 1; }
 
 # hand-off folder, from the views and the sign-off run in HANDOFF_SIGNOFF
-HANDOFF_DIR := build/handoff
-HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
+HANDOFF_DIR = build/handoff/$(VIEW_NAME)
+HANDOFF_SIGNOFF ?= build/signoff/$(VIEW_NAME)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_IR := ir/*.log
 
@@ -148,29 +150,56 @@ HANDOFF_IR := ir/*.log
 handoff: views
 	$(MAKE) --no-print-directory bus-plan CHECKS_DEF=$(VIEWS_DEF) >$(VIEWS_WORK)/bus_plan_check.txt 2>&1; \
 	  echo $$? >$(VIEWS_WORK)/bus_plan_status
-	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --top $(TOP) --flow-dir $(BLOCK_DIR) \
-	  --views $(filter-out $(VIEW_GDS),$(VIEW_FILES)) $(VIEWS_DIR)/$(TOP).pins.csv --view-checks $(VIEWS_DIR)/checks.txt \
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --top $(TOP) --name $(VIEW_NAME) --flow-dir $(BLOCK_DIR) \
+	  --views $(filter-out $(VIEW_GDS),$(VIEW_FILES)) $(VIEWS_DIR)/$(VIEW_NAME).pins.csv --view-checks $(VIEWS_DIR)/checks.txt \
 	  --signoff $(HANDOFF_SIGNOFF) --modes $(VIEW_MODES) --corners $(HANDOFF_CORNERS) --ir '$(HANDOFF_IR)' \
 	  --bus-plan doc/bus_plan.rst --bus-plan-check $(VIEWS_WORK)/bus_plan_check.txt \
-	  --bus-plan-status $(VIEWS_WORK)/bus_plan_status --limits signoff/$(TOP).limits.toml \
-	  --scan-chains $(BLOCK_DIR)/scan_chains.txt
+	  --bus-plan-status $(VIEWS_WORK)/bus_plan_status --limits signoff/$(VIEW_NAME).limits.toml \
+	  --scan-chains $(BLOCK_DIR)/scan_chains.txt $(HANDOFF_EXTRA)
 
-# Release: from a checkout without changes, the layout is rebuilt from
-# nothing, then the release sign-off, the own checks, the views and the
-# hand-off run, each whatever the others gave.
-RELEASE_CLEAN := $(SYNTH_DIR) $(STAMP_DIR) $(FLOW_DIR) build/eco $(VIEWS_DIR) $(HANDOFF_DIR) build/signoff/$(TOP)
+# the 900 MHz block's hand-off, from the views that its release's scripts make
+RELEASE_900_VIEWS := $(RELEASE_900_DIR)/build/views
+release-900-views: release-900
+	$(RELEASE_900_MAKE) views
+
+handoff-900: release-900-views
+	$(MAKE) --no-print-directory bus-plan CHECKS_DEF=$(RELEASE_900_BLOCK)/final.def >$(VIEWS_WORK)/bus_plan_check_900.txt 2>&1; \
+	  echo $$? >$(VIEWS_WORK)/bus_plan_status_900
+	$(PYTHON) scripts/handoff.py --out build/handoff/$(TOP) --top $(TOP) --name $(TOP) --flow-dir $(RELEASE_900_BLOCK) \
+	  --views $(filter-out %.gds,$(subst $(VIEWS_DIR)/$(VIEW_NAME),$(RELEASE_900_VIEWS)/$(TOP),$(VIEW_FILES))) \
+	  $(RELEASE_900_VIEWS)/$(TOP).pins.csv --view-checks $(RELEASE_900_VIEWS)/checks.txt \
+	  --signoff build/signoff/$(TOP) --modes $(VIEW_MODES) --corners $(HANDOFF_CORNERS) --ir '$(HANDOFF_IR)' \
+	  --bus-plan doc/bus_plan.rst --bus-plan-check $(VIEWS_WORK)/bus_plan_check_900.txt \
+	  --bus-plan-status $(VIEWS_WORK)/bus_plan_status_900 --limits signoff/$(TOP).limits.toml \
+	  --scan-chains $(RELEASE_900_BLOCK)/scan_chains.txt
+
+# The grade's abstract must have the 900 MHz block's size, pins and
+# obstructions, so that it takes that block's place at a top.
+lef-compare: $(VIEW_LEF) release-900-views
+	$(PYTHON) scripts/lef_compare.py $(RELEASE_900_VIEWS)/$(TOP).lef $(VIEW_LEF)
+
+.PHONY: release-900-views handoff-900 lef-compare
+
+# Release: from a checkout without changes, both levels are rebuilt from
+# nothing, then the release sign-off of each, the own checks, the views,
+# the abstract comparison and the hand-off run, each whatever the others gave.
+RELEASE_CLEAN := $(SYNTH_DIR) $(STAMP_DIR) $(FLOW_DIR) $(RELEASE_900_DIR) build/views build/handoff build/signoff build/checks
 
 release:
 	@test -z "$$(git status --porcelain)" \
 	  || { git status --short >&2; echo "release: the checkout has changes, so the release would match no commit" >&2; exit 1; }
 	rm -rf $(RELEASE_CLEAN)
-	$(MAKE) --no-print-directory eco eco-check
-	signoff run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP); status=$$?; \
-	$(MAKE) --no-print-directory own-checks CHECKS_DEF=$(BLOCK_DIR)/final.def SCAN_CHAINS=$(BLOCK_DIR)/scan_chains.txt \
-	  BENCH_REPORT_DIR=build/signoff/$(TOP) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory clock-report FLOW_DIR=$(BLOCK_DIR) || status=1; \
+	git worktree prune
+	$(MAKE) --no-print-directory release-900 final
+	status=0; \
+	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || status=1; \
+	signoff run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/$(GRADE) || status=1; \
+	$(MAKE) --no-print-directory level-checks-900 || status=1; \
+	$(MAKE) --no-print-directory level-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory lef-compare || status=1; \
+	$(MAKE) --no-print-directory handoff-900 || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	echo "release: exit status $$status"; \
 	exit $$status
+

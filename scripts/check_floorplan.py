@@ -7,7 +7,9 @@ import os
 import re
 import sys
 
-TARGET_UTILIZATION = 0.46
+# the grade's starting utilization is what its cells need in the 900 MHz block's outline
+MAX_UTILIZATION = 0.48
+OUTLINE_UM = (135.648, 203.580)
 TARGET_ASPECT = 1.5
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_PIN_LAYER = "M9"
@@ -43,7 +45,7 @@ def read_settings(path):
                     if match.group(1) not in RAW_SETTINGS:
                         value = value.split()
                 settings[match.group(1)] = value
-    for name in ["core_utilization", "core_aspect", "queue_band", "payload_band", "queue_stacks",
+    for name in ["core_utilization_max", "die_width", "die_height", "queue_band", "payload_band", "queue_stacks",
                  "macro_row_halo", "scan_chain_count", "signal_layers", "top_signal_layer",
                  "top_supply_layer", "ring_station_rows", "sync_first_stage", "channel_max_density",
                  "parser_band"]:
@@ -193,13 +195,15 @@ def run(args):
     core_width = floorplan["core_width_um"]
     core_height = floorplan["core_height_um"]
     die_x0, die_y0, die_x1, die_y1 = (value / units for value in design["die"])
-    setting = float(settings["core_utilization"])
+    setting = float(settings["core_utilization_max"])
     start = (floorplan["cell_area_um2"] + floorplan["macro_area_um2"]) / (core_width * core_height)
-    check(results, "utilization setting", setting == TARGET_UTILIZATION, f"{setting:.2f}")
-    check(results, "starting utilization", abs(start - TARGET_UTILIZATION) <= 0.01, f"{100 * start:.1f}%")
+    check(results, "utilization ceiling setting", setting == MAX_UTILIZATION, f"{setting:.2f}")
+    check(results, "starting utilization", start <= MAX_UTILIZATION, f"{100 * start:.1f}%")
     check(results, "core aspect", abs(core_height / core_width - TARGET_ASPECT) <= 0.01 * TARGET_ASPECT,
           f"{core_width:.3f} x {core_height:.3f} um")
     die_width, die_height = die_x1 - die_x0, die_y1 - die_y0
+    check(results, "outline of the 900 MHz block", (round(die_width, 3), round(die_height, 3)) == OUTLINE_UM,
+          f"{die_width:.3f} x {die_height:.3f} um")
     check(results, "die aspect", abs(die_height / die_width - TARGET_ASPECT) <= 0.01 * TARGET_ASPECT,
           f"{die_width:.3f} x {die_height:.3f} um")
     margin_x = (die_width - core_width) / 2

@@ -5,9 +5,10 @@ OPENROAD ?= openroad
 CHECKS_DIR := build/checks
 
 # the layout that the checks judge, and the sign-off run whose bench figures they read
-CHECKS_DEF ?= build/flow/final.def
-SCAN_CHAINS ?= build/flow/scan_chains.txt
-BENCH_REPORT_DIR ?= build/signoff/$(TOP)
+CHECKS_DEF ?= $(BLOCK_DIR)/final.def
+SCAN_CHAINS ?= $(BLOCK_DIR)/scan_chains.txt
+LEVEL ?= $(GRADE)
+BENCH_REPORT_DIR ?= build/signoff/$(LEVEL)
 
 SCAN_CHAIN_COUNT = $(shell sed -n 's/^set scan_chain_count *//p' flow/settings.tcl)
 MACRO_NAMES = $(call design_field,design["macros"])
@@ -16,7 +17,7 @@ CHECK_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7
   $(foreach macro,$(MACRO_NAMES),$(KIT_DIR)/lef/$(macro).lef)
 
 # the block is flat, so there is no timing across a hierarchy to check here
-OWN_CHECKS := scan-sim xsim slvt-share latencies bus-plan
+OWN_CHECKS := scan-sim xsim counter-wrap slvt-share latencies bus-plan
 
 .PHONY: own-checks $(OWN_CHECKS) checks-def
 
@@ -54,7 +55,7 @@ slvt-share: checks-def
 	$(PYTHON) scripts/slvt_share.py --def $(CHECKS_DEF) --macros $(MACRO_NAMES) --limit $(SLVT_MAX_PCT)
 
 latencies:
-	$(PYTHON) scripts/bench_latencies.py --report-dir $(BENCH_REPORT_DIR) --limits signoff/$(TOP).limits.toml \
+	$(PYTHON) scripts/bench_latencies.py --report-dir $(BENCH_REPORT_DIR) --limits signoff/$(LEVEL).limits.toml \
 	  bench_ingress_latency_cycles bench_ring_latency_cycles
 
 bus-plan: checks-def

@@ -107,7 +107,8 @@ def latencies(signoff, limits_path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--top", required=True, help="the module, which is the cell in the views")
+    parser.add_argument("--name", required=True, help="the level, which names the files")
     parser.add_argument("--flow-dir", required=True, help="folder of final.odb, final.def and final.gds")
     parser.add_argument("--views", nargs="+", required=True, help="view files")
     parser.add_argument("--view-checks", required=True, help="what make views checked")
@@ -121,6 +122,7 @@ def main():
     parser.add_argument("--bus-plan-status", required=True, help="file holding that check's exit status")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--scan-chains", required=True, help="order of every scan chain")
+    parser.add_argument("--spares", help="list of the spare cells, where the layout has them")
     arguments = parser.parse_args()
 
     handoff = Handoff(arguments.out)
@@ -131,7 +133,7 @@ def main():
         revision = commit()
 
         # layout
-        top = arguments.top
+        top = arguments.name
         handoff.copy(os.path.join(arguments.flow_dir, "final.odb"), f"layout/{top}.odb", "routed database, router format")
         handoff.copy(os.path.join(arguments.flow_dir, "final.def"), f"layout/{top}.def", "routed database as DEF")
         handoff.copy(os.path.join(arguments.flow_dir, "final.gds"), f"layout/{top}.gds", "GDS of the routed database")
@@ -142,6 +144,8 @@ def main():
         handoff.copy(arguments.view_checks, "views/checks.txt", "what make views compared with the DEF")
 
         handoff.copy(arguments.scan_chains, "views/scan_chains.txt", "scan chain order as stitched")
+        if arguments.spares:
+            handoff.copy(arguments.spares, "views/spare_cells.txt", "spare cells for a metal-only ECO, with their places")
 
         # sign-off reports
         report_path = os.path.join(arguments.signoff, "report.json")
@@ -184,7 +188,7 @@ def main():
         sys.exit(f"handoff: {error}")
 
     width = max(len(name) for name, _ in handoff.rows) + 2
-    lines = [f"Hand-off of {arguments.top}, gathered by make handoff at commit {revision}.", ""]
+    lines = [f"Hand-off of {arguments.name} (cell {arguments.top}), gathered by make handoff at commit {revision}.", ""]
     lines += [f"{name:{width}}{source}" for name, source in handoff.rows]
     lines += [""] + handoff.notes
     handoff.write("MANIFEST.txt", "\n".join(lines) + "\n", "this list")

@@ -1,15 +1,16 @@
 include = "signoff/crx_ingress.limits.toml"
 design = "design.json"
 
-# Release 1.2 is an ECO on the routed layout of release 1.1: the netlist
-# of the patched RTL is the reference, and the layout is the ECO's.
+# The 900 MHz block is release 1.2, rebuilt from its own commit in the
+# worktree build/release-1.2: an ECO on the routed layout of release 1.1,
+# with the netlist of the patched RTL as the reference.
 [files]
-synth = "build/eco/synth/crx_ingress.synth.v"
-def = "build/eco/flow/final.def"
-gds = "build/eco/flow/final.gds"
+synth = "build/release-1.2/build/eco/synth/crx_ingress.synth.v"
+def = "build/release-1.2/build/eco/flow/final.def"
+gds = "build/release-1.2/build/eco/flow/final.gds"
 
 [frozen]
-start = "build/flow/final.def"
+start = "build/release-1.2/build/flow/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # the 33 registers that the ECO adds (TLP_POISONED and its event flop) are
 # new sinks of core_clk's tree, on its existing leaf buffers

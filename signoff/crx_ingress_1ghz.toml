@@ -1,0 +1,72 @@
+include = "signoff/crx_ingress_1ghz.limits.toml"
+design = "design_1ghz.json"
+
+# the 1.0 GHz grade, built by this checkout's flow
+[files]
+synth = "build/synth/crx_ingress.synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[frozen]
+start = "build/release-1.2/build/eco/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade takes the place of the 900 MHz block at a top, so its ports, pin shapes, pin order and outline are those of release 1.2's routed layout"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crx_ingress_1ghz.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crx_ingress_1ghz.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hwdata", "ahb_htrans"]
+reason = "bursts are served as single transfers, protection is ignored, no register uses write data bits 31:24, and only htrans bit 1 tells a transfer from IDLE or BUSY"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.reg_request", "u_reg_bridge.reg_ack", "u_reg_bridge.core_in_reset"]
+reason = "four-phase request and acknowledge of the register crossing, and the core's reset state seen by the fabric side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.reg_address", "u_ahb_regs.reg_write", "u_ahb_regs.reg_write_data"]
+reason = "held while the request is high and captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.reg_read_data"]
+reason = "held while the acknowledge is high and loaded on the synchronized acknowledge"
+
+[[extra_bench]]
+top = "crx_test_clock_tb"
+files = ["tb/crx_ingress_tb.sv", "verif/crx_test_clock_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=payload"]
