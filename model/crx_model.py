@@ -869,6 +869,98 @@ def generate():
     return files
 
 
+# bandwidth of the sustained workload
+
+def read_beats(folder, name):
+    """Beats of a written case as (sop, eop, dw_valid, flags), counted against its expect file."""
+    folder = pathlib.Path(folder)
+    beats = []
+    path = folder / f"{name}.beats.hex"
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        if not text or text.startswith("//"):
+            continue
+        fields = text.split("_")
+        if len(fields) != 8 or len(fields[7]) != 128:
+            raise ValueError(f"{path}:{number}: not a beat")
+        _, _, _, flags, _, ends, dw_valid, _ = (int(field, 16) for field in fields)
+        beats.append((ends >> 1 & 1, ends & 1, dw_valid, flags))
+    path = folder / f"{name}.expect.hex"
+    expect = [int(text, 16) for text in path.read_text().splitlines() if text and not text.startswith("//")]
+    if not expect or expect[0] != len(beats):
+        raise ValueError(f"{path}: {expect[0] if expect else 'no'} beats expected, {len(beats)} read")
+    return beats
+
+
+def tlp_sizes(beats):
+    """Bytes and beats of each TLP, and the number of latency probes, which are left out."""
+    sizes = []
+    probes = 0
+    tlp = None
+    for number, (sop, eop, dw_valid, flags) in enumerate(beats):
+        if sop:
+            if tlp is not None:
+                raise ValueError(f"beat {number} starts a TLP before the previous one ends")
+            tlp = {"bytes": 0, "beats": 0, "probe": bool(flags & FLAG_PROBE)}
+        elif tlp is None:
+            raise ValueError(f"beat {number} is outside any TLP")
+        if dw_valid & (dw_valid + 1) or dw_valid == 0 or (not eop and dw_valid != 0xFFFF):
+            raise ValueError(f"beat {number} has dword pattern {dw_valid:04x}")
+        tlp["bytes"] += 4 * bin(dw_valid).count("1")
+        tlp["beats"] += 1
+        if eop:
+            if tlp["probe"]:
+                probes += 1
+            else:
+                sizes.append((tlp["bytes"], tlp["beats"]))
+            tlp = None
+    if tlp is not None:
+        raise ValueError("the last TLP has no end")
+    return sizes, probes
+
+
+def bandwidth(folder):
+    try:
+        sizes, probes = tlp_sizes(read_beats(folder, "workload"))
+    except (OSError, ValueError) as error:
+        print(f"bandwidth: the workload case cannot be read: {error}")
+        return 1
+    if not sizes:
+        print(f"bandwidth: no TLPs in {folder}/workload.beats.hex")
+        return 1
+
+    # every TLP on the link carries a 4-byte STP token and a 4-byte LCRC
+    lanes = 16
+    framing = 4 + 4
+    beat_bytes = 64
+    header_bytes, payload_bytes = 16, 256
+    reference_bytes = header_bytes + payload_bytes
+    reference_beats = -(-reference_bytes // beat_bytes)
+    mixes = [("workload", len(sizes), sum(size for size, _ in sizes), sum(beats for _, beats in sizes)),
+             (f"{header_bytes} + {payload_bytes} bytes", 1, reference_bytes, reference_beats)]
+
+    tlp_count, tlp_bytes, beat_count = mixes[0][1:]
+    print(f"bandwidth: {folder}/workload, the sustained stream without its {probes} latency probes")
+    print(f"  {tlp_count} TLPs, {beat_count} beats, {tlp_bytes} TLP bytes (header and payload as carried), "
+          f"{tlp_bytes / beat_count:.2f} bytes a beat")
+    print("  ingress: one beat a cycle, one TLP start a beat")
+    print(f"  link: x{lanes}, 128b/130b, {framing} bytes a TLP for the STP token and LCRC, no ECRC, "
+          "and DLLPs and SKP ordered sets are not counted")
+    print("  share = min(1, link time / ingress time)")
+    print()
+    print(f"  {'TLP mix':18} {'TLPs':>5} {'beats':>6} {'bytes':>7} {'clock MHz':>10} {'ingress ns':>11}"
+          f" {'25 GT/s ns':>11} {'share':>6} {'32 GT/s ns':>11} {'share':>6}")
+    for label, count, size, beats in mixes:
+        for clock_mhz in (900, 1000):
+            ingress_ns = beats * 1000 / clock_mhz
+            row = f"  {label:18} {count:5} {beats:6} {size:7} {clock_mhz:10} {ingress_ns:11.2f}"
+            for rate_gt in (25, 32):
+                bytes_per_ns = lanes * rate_gt * 128 / 130 / 8
+                link_ns = (size + framing * count) / bytes_per_ns
+                row += f" {link_ns:11.2f} {min(1.0, link_ns / ingress_ns):6.1%}"
+            print(row)
+    return 0
+
+
 # self-checks
 
 def check_intended(name, stream, model):
@@ -1027,6 +1119,9 @@ def main():
     parser.add_argument("--check", metavar="FOLDER", help="fail unless FOLDER holds exactly a fresh generation")
     parser.add_argument("--selftest", action="store_true", help="check the model and the stimulus")
     parser.add_argument("--summary", action="store_true", help="print each case's sizes and counters")
+    parser.add_argument("--bandwidth", metavar="FOLDER", nargs="?",
+                        const=pathlib.Path(__file__).parent.parent / "tests/cases",
+                        help="share of an x16 link that the ingress carries for the written workload case")
     arguments = parser.parse_args()
     status = 0
 
@@ -1043,6 +1138,9 @@ def main():
             sizes = " ".join(f"{CLASS_NAMES[k]}={len(model.headers[k])}" for k in range(3))
             counters = " ".join(f"{key}={value}" for key, value in model.counters.items() if value)
             print(f"{name:18} beats={len(stream.beats):4} {sizes} payloads={len(model.payloads)} {counters}")
+
+    if arguments.bandwidth:
+        status |= bandwidth(arguments.bandwidth)
 
     files = generate() if arguments.write or arguments.check else {}
     if arguments.write:
