@@ -10,7 +10,8 @@ It also carries the memory ring's 256-bit data and 16-bit control bus from
 its north edge to its south edge through two pipeline stations.
 
 The block is one flat level, ``crx_ingress``, in ASAP7. The core clock runs
-at 900 MHz. Ports and registers are listed in the interface description,
+at 900 MHz. A speed grade, ``crx_ingress_1ghz``, is the same RTL laid out
+again for a 1.0 GHz core clock (see Speed grades). Ports and registers are listed in the interface description,
 and the system-level rules in the integration notes.
 
 Clocks and modes
@@ -75,6 +76,107 @@ their enables and addresses. The register files are not on the chains, so
 their contents are undefined after a scan test, and only a core reset
 brings the queues and the payload buffer back to a known state. In the
 capture cycle the clocks follow the enables as in functional mode.
+
+Speed grades
+------------
+
+Two grades are built from one RTL. They differ only in the core clock
+period that synthesis and layout meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``core_clk`` in ``func``
+     - Beats taken
+     - Link it is sized for
+   * - ``crx_ingress``
+     - 900 MHz (1.111 ns)
+     - 57.6 GB/s
+     - x16 at 25 GT/s (49.2 GB/s after 128b/130b encoding)
+   * - ``crx_ingress_1ghz``
+     - 1.0 GHz (1.000 ns)
+     - 64.0 GB/s
+     - x16 at 32 GT/s (63.0 GB/s after 128b/130b encoding)
+
+The grade keeps everything else: the function and every cycle count at the
+pins (ingress latency, the ring's two-cycle feedthrough, the retire round
+trip of 16 core-clock cycles, which holds because the transaction layer and
+the coherence engine move to the same core clock), ``fab_clk`` at 500 MHz,
+scan shift at 100 MHz, the crossings, the outline, the pins and their
+order, and the names of the hand-off views. The port budgets of the
+interface description are the neighbours' own delays in ps, so they stay
+as they are and the block's share of each cycle shrinks with the period.
+The grade's views carry the level's name.
+
+A TLP starts at byte 0 of a beat, so one TLP start is taken a beat and a
+TLP's part-filled last beat costs a whole cycle. A TLP of 16 header bytes
+and 256 payload bytes takes 5 beats. On the link it is 280 bytes with its
+framing token and LCRC. The share of the link that each grade carries,
+with every DLLP, SKP ordered set and idle left out, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Grade
+     - x16 at 25 GT/s
+     - x16 at 32 GT/s
+   * - TLPs of 256 payload bytes
+     - 900 MHz (5.56 ns a TLP)
+     - 100% (link 5.69 ns)
+     - 80.0% (link 4.44 ns)
+   * - TLPs of 256 payload bytes
+     - 1.0 GHz (5.00 ns a TLP)
+     - 100%
+     - 88.9%
+   * - sustained workload (47 TLPs in 395 beats, 61.6 bytes a beat)
+     - 900 MHz
+     - 100%
+     - 89.3%
+   * - sustained workload
+     - 1.0 GHz
+     - 100%
+     - 99.2%
+
+The workload's figures are computed from the generated cases by the
+reference model (``python3 model/crx_model.py --bandwidth``, which CI runs
+with the cases' check). The workload's mix of short and long TLPs fills its
+beats better than 256-byte payloads do.
+
+Where the ingress is slower than the link, the transaction layer's
+flow-control credits pace the link, and ``tlp_ready`` is never the
+mechanism. A second TLP start in a beat would change the west pins and is
+left to a later derivative. The goal ``beat_bandwidth_gbytes_per_s`` counts
+every beat taken as 64 bytes, full or not, so it gives the bandwidth of the
+beats and not of the TLPs.
+
+Implementation of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Uncertainty, derates and port budgets are fixed in ps, so every core-clock
+path of release 1.2's layout would lose 111.1 ps at 1.000 ns. The grade is
+therefore synthesized again at 1.000 ns and laid out by the flow of this
+checkout, from the same floorplan plan:
+
+* the outline of the 900 MHz block, with the starting utilization that the
+  cells need in it, at most 48%, and the parser region and the payload
+  channel (at most 60%) at the densities of release 1.2;
+* the same pins, pin order, macro bands and orientations, ring stations,
+  bus plan, power grid, scan plan, clock tree and hold repair; a macro may
+  move only where a placed timing report gives the reason;
+* placed timing at SS, with scan flops, clock gates, OCV and uncertainty
+  in, at least +10 ps before the clock tree; a path class more than 50 ps
+  short at placement is fixed in the RTL or the floorplan, not left to
+  repair;
+* about 1% of the standard cells as spare cells for a later metal-only
+  ECO (see the integration notes);
+* sign-off keeps the ports, pin shapes, pin order and outline of release
+  1.2's routed layout, so that the grade takes the block's place at a top.
+
+An RTL change for the grade needs a placed timing report that shows the
+path and its slack, keeps the function and the cycle timing at the pins,
+and is described in the microarchitecture.
 
 Power and supply drop
 ---------------------
@@ -707,11 +809,10 @@ to it, so the layout needs no ECO.
 
 Release 1.2 changes the function under the freeze, for the reason given
 in the table below. The change is made as an ECO on the routed layout of
-release 1.1 (commit ``3cbf327``). ``rtl/`` keeps the frozen RTL of release
-1.1, so that make still rebuilds that layout, and the change stands in
-``eco/poisoned_tlp.patch``, which make applies to a copy of the RTL. The
-RTL is frozen again as the RTL of release 1.1 with that patch, at the
-commit that added the patch, which the README's release table names. The outline, pins and ports are unchanged.
+release 1.1 (commit ``3cbf327``). In that release ``rtl/`` kept the frozen
+RTL of release 1.1, and the change stood in ``eco/poisoned_tlp.patch``,
+which make applied to a copy of the RTL. The RTL was frozen again as the
+RTL of release 1.1 with that patch, at commit ``bb46bdd``. The outline, pins and ports are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -728,3 +829,13 @@ commit that added the patch, which the README's release table names. The outline
      - No pin or port changes. The messages of a poisoned TLP no longer
        leave on the east channels, and 0x044 reads a counter instead of
        giving an ERROR response.
+
+For release 1.3 the patch is folded into ``rtl/``, which now holds release
+1.2's function as SystemVerilog, identical file by file to the patched copy
+that release 1.2 built. Both grades are synthesized from it. The 900 MHz
+block keeps release 1.2's layout: make rebuilds it from commit ``5f14b4d``
+in a worktree of its own (release 1.1's layout from that commit's frozen
+inputs, then the ECO) and stops unless its routed DEF has the digest that
+release 1.2's run record gives. The grade's RTL needed no change, since its
+placed timing met the plan's target (see the microarchitecture).
+
