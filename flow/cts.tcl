@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-load_stage_corners 7_place
+load_stage_corners 7_spares
 
 read_constraints $func_sdc
 set_wire_values

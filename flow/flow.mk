@@ -10,7 +10,7 @@ PYTHON ?= python3
 
 FLOW_ENV = NETLIST=$(FLOW_NETLIST) FUNC_SDC=$(FLOW_SDC) SHIFT_SDC=$(SDC_SHIFT) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_REPORTS)
 
-.PHONY: floorplan macros pins scan pdn stitch place check-floorplan cts route final
+.PHONY: floorplan macros pins scan pdn stitch place check-floorplan spares cts route final
 
 floorplan: $(FLOW_DIR)/4_pins.odb
 place: $(FLOW_DIR)/placed.def $(FLOW_REPORTS)/placed.png check-floorplan
@@ -36,7 +36,8 @@ $(eval $(call flow_stage,4_pins,flow/pins.tcl,$(FLOW_DIR)/3_pdn.odb))
 $(eval $(call flow_stage,5_scan,flow/scan.tcl,$(FLOW_DIR)/4_pins.odb))
 $(eval $(call flow_stage,6_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/5_scan.odb))
 $(eval $(call flow_stage,7_place,flow/place.tcl,$(FLOW_DIR)/6_stitch.odb $(FLOW_SDC)))
-$(eval $(call flow_stage,8_cts,flow/cts.tcl,flow/corners.tcl $(FLOW_DIR)/7_place.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,7_spares,flow/spares.tcl,$(FLOW_DIR)/7_place.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,8_cts,flow/cts.tcl,flow/corners.tcl $(FLOW_DIR)/7_spares.odb $(FLOW_SDC)))
 $(eval $(call flow_stage,9_route,flow/route.tcl,flow/corners.tcl $(FLOW_DIR)/8_cts.odb $(FLOW_DIR)/bus_nets.tcl $(FLOW_SDC) $(SDC_SHIFT) $(PNR_HOOKS)))
 $(eval $(call flow_stage,10_finish,flow/finish.tcl,flow/corners.tcl $(FLOW_DIR)/9_route.odb $(FLOW_SDC) $(SDC_SHIFT)))
 
@@ -49,6 +50,7 @@ pdn: $(FLOW_DIR)/3_pdn.odb
 pins: $(FLOW_DIR)/4_pins.odb
 scan: $(FLOW_DIR)/5_scan.odb
 stitch: $(FLOW_DIR)/6_stitch.odb
+spares: $(FLOW_DIR)/7_spares.odb
 cts: $(FLOW_DIR)/8_cts.odb
 route: $(FLOW_DIR)/9_route.odb
 
@@ -66,7 +68,7 @@ check-floorplan: $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt
 	  --floorplan $(FLOW_REPORTS)/floorplan.txt --chains $(FLOW_DIR)/scan_chains.txt --kit $(FLOW_HOME)/platforms/asap7
 
 # final views
-.PHONY: gds clock-report hold-report
+.PHONY: gds clock-report hold-report path-classes
 final: $(FLOW_DIR)/final.gds $(FLOW_REPORTS)/final.png
 gds: $(FLOW_DIR)/final.gds
 
@@ -106,3 +108,10 @@ clock-report:
 	$(FLOW_ENV) CLOCK_STAGE=$(CLOCK_STAGE) $(PNR) flow/clock_report.tcl >$(FLOW_LOGS)/clock_$(CLOCK_STAGE).log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/clock_$(CLOCK_STAGE).log; exit 1; }
 	@cat $(FLOW_REPORTS)/clock_$(CLOCK_STAGE).rpt
+
+# worst setup slack by path class at SS; CLASS_STAGE=8_cts after the tree
+CLASS_STAGE ?= 7_place
+path-classes:
+	$(FLOW_ENV) CLASS_STAGE=$(CLASS_STAGE) $(PNR) flow/path_classes.tcl >$(FLOW_LOGS)/path_classes_$(CLASS_STAGE).log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/path_classes_$(CLASS_STAGE).log; exit 1; }
+	@head -n 16 $(FLOW_REPORTS)/path_classes_$(CLASS_STAGE).rpt

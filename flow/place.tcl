@@ -158,7 +158,7 @@ puts "FLOW cells joined to the egress fence: $joined"
 # more logic beside them, and hold repair then found no free sites there.
 # Padding keeps sites free beside each register through placement; the
 # clock-tree stage, which sets no padding, fills them with the hold cells.
-set west_registers [get_cells u_tlp_rx.pin_beat*]
+set west_registers [get_cells $west_hold_registers]
 set_placement_padding -instances $west_registers -left $west_hold_room_sites -right $west_hold_room_sites
 puts "FLOW west pin registers padded for hold cells: [llength $west_registers], $west_hold_room_sites sites a side"
 

@@ -85,8 +85,28 @@ set scan_group_tile   10
 # each unit stays compact; the parser band keeps its own lower cap.
 set place_density     0.62
 set timing_setup_margin 10
+set west_hold_registers u_tlp_rx.pin_beat*
 set west_hold_room_sites 3
 set tie_fanout        16
+
+# spare cells for metal-only ECOs, in clusters
+# The kit has no two-input multiplexer, so AO22 stands in for one, with one
+# of the cluster's inverters on the select.
+set spare_share       0.01
+set spare_cluster {
+  inv   INVx1_ASAP7_75t_L   2
+  buf   BUFx2_ASAP7_75t_L   2
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2  NOR2x1_ASAP7_75t_L  2
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  mux   AO22x1_ASAP7_75t_L  1
+  flop  SDFHx1_ASAP7_75t_L  1
+}
+set spare_tie_master  TIELOx1_ASAP7_75t_L
+set spare_cluster_rows 2
+set spare_keepout     2.0
+set spare_max_move    5.0
 
 # corners from the clock tree on, macros typical in both
 set fast_lib_files {}

@@ -144,6 +144,7 @@ HANDOFF_DIR = build/handoff/$(VIEW_NAME)
 HANDOFF_SIGNOFF ?= build/signoff/$(VIEW_NAME)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_IR := ir/*.log
+HANDOFF_EXTRA := --spares $(BLOCK_DIR)/reports/spares.txt
 
 # The bus-plan check runs whatever its outcome, and its exit status goes
 # into the manifest.
