@@ -11,8 +11,13 @@ of release 1.0. The register-file clock gating and the power grid of
 release 1.1 were reviewed the same way, from the requirements and the
 changed specification only, which gave G1 to G4. The change of release 1.2
 (poisoned TLPs) and the plan of its ECO were reviewed from the requirements,
-the changed specification and the ECO plan only, which gave E1 to E5. Each
-fault is fixed in the specification or the plan, and each row names the
+the changed specification and the ECO plan only, which gave E1 to E5. The
+plan of the 1.0 GHz grade (its limits and its order of work) was read
+against the requirements and release 1.2's records, by reading and
+arithmetic, which gave D1 to D3. The grade's own plan (the specification's
+section on speed grades) was then reviewed from the requirements, the
+specification and the interface description only, with no flow run, which
+gave D4 to D8. Each fault is fixed in the specification or the plan, and each row names the
 testbench run or flow run that covers it.
 
 .. list-table::
@@ -339,3 +344,98 @@ testbench run or flow run that covers it.
        scan links get hold cells where shift mode needs them.
      - sign-off ``slack`` of ``shift`` at FF, the scan shift simulation
        through every chain at its new length
+   * - D1
+     - high
+     - One TLP starts a beat, so a TLP of 16 header bytes and 256 payload
+       bytes takes 5 beats, 5.00 ns at 1.0 GHz, while a 32 GT/s x16 link
+       delivers it with its framing token and LCRC (280 bytes) in 4.44 ns.
+       The grade carries 89% of the link for such TLPs, although its beats
+       (64.0 GB/s) exceed the link's 63.0 GB/s. A goal on beats counts
+       part-filled beats as full.
+     - The bandwidth goal is named for what it counts
+       (``beat_bandwidth_gbytes_per_s``). The specification states one TLP
+       start a beat, the share of a 25 and a 32 GT/s link that each grade
+       carries for the sustained workload (89.3% and 99.2% at 32 GT/s) and
+       for 256-byte payloads (80.0% and 88.9%), and that the transaction
+       layer's credits pace the link. A second TLP start a beat is left to
+       a later derivative.
+     - ``python3 model/crx_model.py --bandwidth`` on the generated cases (CI
+       step ``cases``), specification section Speed grades, sign-off goal
+       ``beat_bandwidth_gbytes_per_s``
+   * - D2
+     - medium
+     - Uncertainty, derates and port budgets are fixed in ps, so every
+       core-clock path loses 111.1 ps: release 1.2's layout would read
+       +3.6 ps at SS at 1.000 ns, and a placement accepted at -50 ps would
+       end near -59 ps at sign-off.
+     - The grade is synthesized again at 1.000 ns and laid out anew.
+       Placed timing at SS, with scan flops, clock gates, OCV and
+       uncertainty in, must be at least +10 ps, and a path class more than
+       50 ps short is fixed in the RTL or the floorplan, not by repair.
+     - placement run record of the grade (``runs/place-1ghz.rst``: +67.9 ps
+       placed, every class within the plan), sign-off ``slack`` of
+       ``crx_ingress_1ghz``
+   * - D3
+     - medium
+     - The outline is locked, release 1.2 started at 45.9%, spare cells and
+       synthesis at a 10% shorter period add cells, so the grade cannot
+       start at 46%.
+     - The grade starts at what its cells need in the fixed outline, at
+       most 48%, with the parser band and the payload channel (at most 60%)
+       at release 1.2's densities.
+     - floorplan stage (fails above 48%) and floorplan check of the grade:
+       46.1% at the start, parser band 24% (23% in release 1.2), payload
+       channel 27% (27%)
+   * - D4
+     - high
+     - The chip's share of the drop was agreed for the 900 MHz current. At
+       1.0 GHz each rail carries more current, so the same contact spacing
+       and chip grid resistance give the chip more than its 1.5%, and the
+       block's own drop grows by about 1.1 as well.
+     - The grade's drop is judged on its own sustained-workload power at
+       1.0 GHz, with the limits' scaled macro powers (3.4 and 2.3 mW), and
+       the integration notes give each grade's current per rail and the
+       chip's grid resistance that keeps its share within 1.5%.
+     - sign-off ``ir`` of ``crx_ingress_1ghz`` with the goal
+       ``ir_drop_pct`` at most 1.5, integration notes section Power
+   * - D5
+     - medium
+     - The plan did not say which RTL the grade is built from. Built from
+       release 1.1's ``rtl/`` without the patch, the grade would pass a
+       poisoned TLP to the east channels, and a fix in ``rtl/`` would break
+       the rebuild of release 1.1's layout.
+     - ``rtl/`` holds release 1.2's function (the patch folded in, file by
+       file equal to release 1.2's patched copy). The 900 MHz block is
+       rebuilt from release 1.2's commit in a worktree, and its routed DEF
+       is held to that release's digest.
+     - bench run ``poisoned`` on ``rtl/`` and on the grade's routed netlist
+       (sign-off ``bench``, ``gatesim``), sign-off ``equiv`` and ``rtl`` of
+       the grade, ``make release-900`` (digest check)
+   * - D6
+     - medium
+     - Nothing in the grade's limits bounds SLVT cells, and at 1.000 ns
+       synthesis and repair reach for SLVT first.
+     - Synthesis fails above 25% SLVT, and the own check ``slvt-share``
+       judges the grade's routed layout against 25%.
+     - ``make slvt-share`` in the own checks of the grade
+   * - D7
+     - low
+     - Spare cells serve no function of the RTL, take room under the
+       utilization ceiling, and the plan did not say how they are tied or
+       whether their flops join the scan chains.
+     - The spares are placed after placement (utilization is counted
+       before them), 1% of the standard cells in clusters of twelve, every
+       input tied low, outputs open, flops clocked by ``core_clk`` and kept
+       off the chains; the integration notes give the count, mix, spacing
+       and ties, and the hand-off lists every spare with its place.
+     - spare stage of the flow (fails on a short count or a timing
+       change), sign-off ``equiv``, ``rtl`` and ``structure`` of the grade,
+       scan shift simulation through every chain
+   * - D8
+     - low
+     - The link-share table of the plan held no figures for the sustained
+       workload.
+     - The workload's rows are computed by the reference model from the
+       generated cases.
+     - ``python3 model/crx_model.py --bandwidth``, specification section
+       Speed grades
