@@ -324,3 +324,16 @@ clocks run at every edge, and the macro's own enables then decide alone
 what it reads and writes, as with the free-running clocks of release 1.0.
 The second bench top in ``verif/`` runs the testbench that way and counts
 each macro's clock edges.
+
+Speed grades
+------------
+
+The 1.0 GHz grade uses this microarchitecture unchanged. Every pipeline
+stage, bypass and cycle count above holds at both periods, and no stage was
+added or moved for the grade. The plan allowed an RTL change only where a
+placed timing report at 1.000 ns showed a class of paths more than 50 ps
+short. None was: at placement the tightest classes were the parser's first
+stage from ``u_tlp_rx.held_valid`` (+67.9 ps), the queue heads into the
+hazard table (+69.7 ps) and the counter increments (+71.7 ps), which leaves
+the hazard loop its one cycle (run record ``runs/place-1ghz.rst``, run
+``flow-1g-3``).
