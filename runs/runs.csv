@@ -30,3 +30,7 @@ release-1.1,3cbf327,release sign-off,114.7,0,7.7,0,0,48439,12692
 eco-1,a43acf0,ECO on release 1.1 to detailed route,105.7,0,6.8,0,0,49215,
 signoff-6,a43acf0,whole sign-off,114.7,0,6.4,0,0,49215,12779
 release-1.2,5f14b4d,release sign-off,114.7,0,6.4,0,0,49215,12779
+release-1.2-rebuilt,5f14b4d,release 1.2 rebuilt from its commit to detailed route,105.7,0,6.7,0,0,49215,
+flow-1g-1,1b498f2 before the west padding,grade to detailed route,86.9,0,-44.5,0,0,53789,
+flow-1g-2,1b498f2,grade to detailed route and sign-off timing,34.6,0,8.2,0,0,54679,
+flow-1g-3,f9df8ee,grade with spare cells to detailed route,21.0,0,9.2,0,0,54858,
