@@ -8,6 +8,14 @@ implementation: every cell of release 1.1 keeps its place, the clock tree
 and the pins stay, and only the nets whose connections change are routed
 again.
 
+Since release 1.3 the files named below stand at commit ``5f14b4d``, the
+commit of release 1.2, and no longer in the checkout: ``rtl/`` holds the
+patched function, and ``make release-900`` rebuilds this ECO from that
+commit in the worktree ``build/release-1.2``, with the commit's own
+Makefile, scripts and patch. Paths below are those of that worktree. The
+build stops unless the ECO's routed DEF has the digest that release 1.2's
+run record gives.
+
 Inputs
 ------
 

@@ -18,11 +18,76 @@ figures were taken by ``make views`` on release 1.1's layout. Figures that
 rest on the register files' typical-only views or on the specification's
 macro powers are estimates.
 
+Two speed grades of the block are handed over: ``crx_ingress`` at
+900 MHz (release 1.2's layout) and ``crx_ingress_1ghz`` at 1.0 GHz. Both
+hold the cell ``crx_ingress`` with the same ports, outline, pins, pin order,
+M9 straps and obstructions, so either takes the other's place at a top.
+Their differences are listed under Speed grades below. Unless a figure
+names the grade, it belongs to the 900 MHz block.
+
 Release 1.2 drops and counts poisoned TLPs, with the new counter
 ``TLP_POISONED`` at offset 0x044, as the interface description gives under
 West input and Registers. The change is an ECO on the layout of release
 1.1. It changes no pin, port, timing view or supply, so the outline, pins,
 M9 straps and timing budgets below hold for both releases.
+
+Speed grades
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``crx_ingress``
+     - ``crx_ingress_1ghz``
+   * - ``core_clk`` in ``func``
+     - 900 MHz (1.111 ns)
+     - 1.0 GHz (1.000 ns)
+   * - layout
+     - release 1.2's, rebuilt from commit ``5f14b4d``
+     - its own, from the same RTL and floorplan plan
+   * - views
+     - ``crx_ingress.*``
+     - ``crx_ingress_1ghz.*``, holding the cell ``crx_ingress``
+   * - spare cells
+     - none
+     - 456, listed in the hand-off
+
+Everything else is common: the function and every cycle count at the pins,
+``fab_clk`` at 500 MHz, scan shift at 100 MHz, the port budgets in ps, the
+outline, the pins and their order, the M9 straps and the obstructions. The
+grade's sign-off holds its ports, pin shapes, pin order and outline to
+release 1.2's routed layout (the frozen check), and ``make lef-compare``
+holds its abstract to release 1.2's (size, every pin's shapes and the
+obstructions). The transaction layer and the coherence engine must run on
+the grade's core clock, so that the 16-cycle retire round trip holds. A
+top that changes grade swaps the views and its clock constraints, and
+balances its tree to the grade's insertion delays below.
+
+The grade carries spare cells for a metal-only ECO. The flow's spare stage
+(``flow/spares.tcl``) adds them after placement and before the clock tree:
+456 cells, 1% of the standard cells, in 38 clusters on a grid of 18.76 by
+17.92 um over the rows, clear of the macros, their halos and the flow's
+fences. Each cluster holds two ``INVx1``, two ``BUFx2``, two ``NAND2x1``,
+two ``NOR2x1``, one ``AOI21x1``, one ``OAI21x1``, one ``AO22x1`` (the
+kit has no two-input multiplexer, so an AO22 with one of the cluster's
+inverters on the select serves as one) and one ``SDFHx1``, all LVT. Every
+input is tied low by two ``TIELOx1`` cells a cluster (16 inputs a cell at
+most), and every output is open. The flip-flop is clocked by ``core_clk``
+as a sink of the tree, with D, SI and SE tied low, and is in no scan chain.
+The combinational spares and the tie cells are kept from repair. The cells
+are named ``spare_NN_ROLE_K`` and their tie nets ``spare_NN_tieK_net``.
+``views/spare_cells.txt`` in the hand-off lists each with its master, place
+and cluster.
+
+The sign-off command needs no entry for the spares: they add no
+constant output, unread port or undriven net, and equivalence and the RTL
+check compare outputs and registers whose fan-out reaches them, which a
+spare's open output never does. Its cell count (``size``) counts the
+synthesized netlist, without spares. The project's own checks treat them
+as other cells: the scan shift simulation traces the chains, which hold
+no spare, and the SLVT share counts them among the cells. Cell counts in
+the README give the spares apart.
 
 Outline and placement
 ---------------------
