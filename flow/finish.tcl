@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-load_stage_corners 9_route
+load_stage_corners 9_clock_eco
 
 set ::clock_tree_built 1
 set_mode func

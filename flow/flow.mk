@@ -39,7 +39,8 @@ $(eval $(call flow_stage,7_place,flow/place.tcl,$(FLOW_DIR)/6_stitch.odb $(FLOW_
 $(eval $(call flow_stage,7_spares,flow/spares.tcl,$(FLOW_DIR)/7_place.odb $(FLOW_SDC)))
 $(eval $(call flow_stage,8_cts,flow/cts.tcl,flow/corners.tcl $(FLOW_DIR)/7_spares.odb $(FLOW_SDC)))
 $(eval $(call flow_stage,9_route,flow/route.tcl,flow/corners.tcl $(FLOW_DIR)/8_cts.odb $(FLOW_DIR)/bus_nets.tcl $(FLOW_SDC) $(SDC_SHIFT) $(PNR_HOOKS)))
-$(eval $(call flow_stage,10_finish,flow/finish.tcl,flow/corners.tcl $(FLOW_DIR)/9_route.odb $(FLOW_SDC) $(SDC_SHIFT)))
+$(eval $(call flow_stage,9_clock_eco,flow/clock_eco.tcl,flow/corners.tcl $(FLOW_DIR)/9_route.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,10_finish,flow/finish.tcl,flow/corners.tcl $(FLOW_DIR)/9_clock_eco.odb $(FLOW_SDC) $(SDC_SHIFT)))
 
 # the nets of each planned bus, which routing keeps to the bus's layers
 $(FLOW_DIR)/bus_nets.tcl: $(FLOW_DIR)/8_cts.odb scripts/bus_nets.py scripts/check_bus_plan.py flow/bus_plan.json

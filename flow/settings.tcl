@@ -132,6 +132,10 @@ set slvt_cells        *_ASAP7_75t_SL
 set timing_hold_margin 10
 set hold_buffer_percent 30
 set hold_delay_cells   {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# port registers of the core clock within 4.5% of the period of their
+# mean arrival after routing, half a percent inside the specification's 5%
+set clock_eco_ports   {tlp_* ce_* ring_in_* ring_out_*}
+set clock_eco_skew_share 0.045
 
 # routing
 # Pin access crowds M2 and M3. M6 carries every wire across the macro
