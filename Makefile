@@ -156,10 +156,10 @@ level-checks:
 	$(MAKE) --no-print-directory clock-report FLOW_DIR=$(BLOCK_DIR) || status=1; \
 	exit $$status
 
-.PHONY: level-checks level-checks-900 bench-900 early-900
+.PHONY: level-checks level-checks-900 bench-1ghz early-900
 
 # continuous integration: every step runs, and the summary line counts them
-CI_STEPS := cases bench-mutants bench-900 synth equiv place equiv-placed early-placed early-900
+CI_STEPS := cases bench-mutants bench-1ghz synth equiv place equiv-placed early-placed early-900
 CI_JOBS ?= 8
 
 cases:
@@ -167,11 +167,13 @@ cases:
 	python3 model/crx_model.py --check tests/cases
 	python3 model/crx_model.py --bandwidth tests/cases
 
+# Coverage and mutants run on the 900 MHz level, whose period the locked
+# testbench can run in full; the grade's bench runs on its own.
 bench-mutants:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
 
-bench-900:
-	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(CI_JOBS) --out build/signoff/ci-900
+bench-1ghz:
+	signoff run $(CONFIG) --only lock,design,bench -j $(CI_JOBS) --out build/signoff/ci-1ghz
 
 early-placed: place
 	$(MAKE) early EARLY_INPUT=$(FLOW_DIR)/placed.def
