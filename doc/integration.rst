@@ -13,8 +13,11 @@ sign-off run of release 1.2, which includes the flow's clock report, or
 from its routed database. The pin tables were taken by
 ``scripts/pin_table.py`` from release 1.1's layout (run signoff-5, commit
 06a588d), and run signoff-6's frozen check found the pins, their order and
-the outline of release 1.2 equal to that layout's. The timing models'
-figures were taken by ``make views`` on release 1.1's layout. Figures that
+the outline of release 1.2 equal to that layout's. Run signoff-7 (commit
+773c960) is the run of record of release 1.3 for both grades, and its
+frozen check found the grade's ports, pins, pin order and outline equal to
+release 1.2's. The timing models' figures were taken by ``make views`` on
+the layouts of run signoff-7. Figures that
 rest on the register files' typical-only views or on the specification's
 macro powers are estimates.
 
@@ -80,13 +83,12 @@ are named ``spare_NN_ROLE_K`` and their tie nets ``spare_NN_tieK_net``.
 ``views/spare_cells.txt`` in the hand-off lists each with its master, place
 and cluster.
 
-The sign-off command needs no entry for the spares: they add no
-constant output, unread port or undriven net, and equivalence and the RTL
-check compare outputs and registers whose fan-out reaches them, which a
-spare's open output never does. Its cell count (``size``) counts the
-synthesized netlist, without spares. The project's own checks treat them
-as other cells: the scan shift simulation traces the chains, which hold
-no spare, and the SLVT share counts them among the cells. Cell counts in
+The sign-off configuration has no entry for the spares. In run signoff-7
+its structure, equivalence, RTL, placement, routing, DRC and LVS checks of
+the grade passed with them in, and its cell count (``size``) counts the
+synthesized netlist, which has no spares. The project's own checks treat
+them as other cells: the scan shift simulation traces the chains, which
+hold no spare, and the SLVT share counts them among the standard cells. Cell counts in
 the README give the spares apart.
 
 Outline and placement
@@ -347,11 +349,36 @@ ps, in ``func``. From run signoff-6 (commit a43acf0):
      - 2.0
 
 The timing models carry the insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path`` of each clock pin. At zero input slew they give
-179.4 to 282.6 ps (``core_clk``) and 239.3 to 256.4 ps (``fab_clk``) at the
-slow corner, and 109.5 to 175.3 ps and 138.0 to 147.2 ps at the fast corner,
-from the views of release 1.1 (run signoff-5, commit 06a588d). Release 1.2's
-views are rebuilt from its own layout by ``make views`` in its release run.
+``max_clock_tree_path`` of each clock pin. At zero input slew they give,
+in ps, from ``make views`` of each grade's layout as built in run
+signoff-7 (commit 773c960), the same in ``func`` and ``shift``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - ``crx_ingress``
+     - ``crx_ingress_1ghz``
+   * - ``core_clk``
+     - SS
+     - 179.4 to 282.6
+     - 170.3 to 325.0
+   * - ``core_clk``
+     - FF
+     - 109.5 to 175.3
+     - 101.0 to 200.5
+   * - ``fab_clk``
+     - SS
+     - 239.4 to 256.4
+     - 256.6 to 275.5
+   * - ``fab_clk``
+     - FF
+     - 138.0 to 147.2
+     - 148.0 to 157.9
+
+The grade's longest insertion delay is about 40 ps longer than the 900 MHz
+block's, so a top that changes grade balances its tree again.
 
 Flow control
 ------------
@@ -538,6 +565,35 @@ meets the 3% with any block figure up to 1.5%. From run signoff-6
      - ring station 0's ring drivers (macros 0.45%)
      - 113 mA
      - 2.13% (14.9 mV) by this run, 1.5% by the specification
+
+The grade draws more current. From the power and drop checks of run
+signoff-7 (commit 773c960), as estimates, with the limits' macro powers
+scaled to 1.0 GHz (3.4 and 2.3 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Power
+     - Current per rail at 0.70 V
+     - Block's own drop, VDD and VSS
+     - Chip grid resistance for its 1.5%
+   * - ``crx_ingress``
+     - 78.9 mW
+     - 113 mA
+     - 1.07%, 0.87%
+     - at most 85 mOhm
+   * - ``crx_ingress_1ghz``
+     - 88.5 mW
+     - 126 mA
+     - 1.41%, 1.15%
+     - at most 75 mOhm
+
+The last column is the resistance from the chip's bumps to the block's M9
+pins that keeps the chip's share within 10.5 mV, after the 0.9 mV (900
+MHz) or 1.0 mV (1.0 GHz) that the straps between contacts 25 um apart
+cost. A chip grid sized for the 900 MHz block must be checked again for
+the grade.
 
 Keep-outs and routing blockages
 -------------------------------

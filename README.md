@@ -7,70 +7,75 @@ class (request, snoop, response) in SRAM banks, holds back every message
 whose line address is already in flight, and hands normalized 64-bit headers
 and 64-byte payloads to the coherence engine on its east edge. It also
 carries the memory ring's 272-bit bus from north to south in exactly two
-cycles. The block is one flat level, `crx_ingress`, in ASAP7 at 900 MHz,
-with 20 SRAM macros and a 32-entry hazard table.
+cycles. The block is one flat level in ASAP7 with 20 SRAM macros and a
+32-entry hazard table, in two speed grades built from one RTL:
+`crx_ingress` at 900 MHz and `crx_ingress_1ghz` at 1.0 GHz, with the same
+outline, pins and function.
 
-<img src="runs/final.png" width="280" alt="routed layout of crx_ingress">
+<img src="runs/final-1ghz.png" width="280" alt="routed layout of crx_ingress_1ghz">
 
-The picture is the routed layout of run `signoff-6` (commit `a43acf0`):
-the parser on the west, three queue-bank stacks in the middle, the payload
-column and the egress strip on the east, and the two ring stations north
-and south of the queue stacks. Release 1.2 is an ECO on the routed layout
-of release 1.1: its 776 added cells lie along the west side
-([runs/eco-area.png](runs/eco-area.png), run record `runs/eco-1.rst`).
+The picture is the routed layout of the 1.0 GHz grade in run `signoff-7`
+(commit `773c960`): the parser on the west, three queue-bank stacks in the
+middle, the payload column and the egress strip on the east, and the two
+ring stations north and south of the queue stacks. The 900 MHz block's
+layout is release 1.2's
+([runs/final.png](runs/final.png), run `signoff-6`).
 
 ## Status
 
-The block is **signed off** for release 1.2 (commit `5f14b4d`, built by
-`make release` from its own checkout: SIGNOFF PASS with `--release`, run
-record `runs/release-1.2.rst`). `make signoff` of a clean
-checkout of commit `a43acf0` gave SIGNOFF PASS, with every check of the
-sign-off command passed (function, coverage, mutants, equivalence with the
-netlist of the patched RTL, the frozen check against release 1.1's layout,
-crossings, timing in both modes at SS, TT and FF, clocks and port skew,
-slew and capacitance, power grid and static drop with its goal of 1.5%,
-DRC, LVS) and all of the project's own checks passed (scan shift through
-every chain, four-state reset simulation, SLVT share, bench latencies, bus
-plan as built, floorplan). That run is the run of record, and
-`runs/signoff.csv` holds its figures. Nothing stands in `signoff/pending`.
+The 900 MHz block, `crx_ingress`, is **signed off**: run `signoff-7`
+gave SIGNOFF PASS with every check of the sign-off command passed, and all
+of the project's own checks passed. Its layout is release 1.2's (commit
+`5f14b4d`), rebuilt from that commit, with the same routed DEF.
 
-Release 1.2 drops TLPs whose EP bit marks poisoned data and counts them
-in `TLP_POISONED` (0x044). The RTL change is a patch (`eco/`) on the
-frozen RTL of release 1.1, and the layout is an ECO on release 1.1's
-routed database: every cell of release 1.1 kept its place, 776 cells were
-added and 1,358 nets routed again (`doc/eco.rst`, run record
-`runs/eco-1.rst`).
+The 1.0 GHz grade, `crx_ingress_1ghz`, is **not signed off**. In run
+`signoff-7` it met every target that could be measured, except one: 7 of
+1,846 port registers were 52.3 ps from their mean clock arrival at SS
+against 50 ps. The flow's clock ECO stage on the routed database (commit
+`7011877`) sizes up their leaf buffer and brings them to 44.6 ps by its own
+measure; the sign-off clock check of that layout is in the release run.
+The other open items stand in `signoff/pending` and come from the locked
+testbench, not the design: its `payload` run waits for a phase between the
+two clocks that never occurs when the core period is exactly 1.000 ns and
+the fabric period 2.000 ns, so the run stops at its watchdog on the RTL and
+both netlists, and coverage, mutants and the latency own check, which need
+every run to pass, cannot complete at that period. The same RTL passes all
+of them at 900 MHz in the same run. The grade's spare cells (456 in 38
+clusters, `doc/integration.rst`) are counted apart.
 
-| Target | Limit | Measured | Run, commit | State |
+| Target | Limit | `crx_ingress`, 900 MHz | `crx_ingress_1ghz`, 1.0 GHz | State |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.111 ns, 25 ps uncertainty | +114.7 ps slack (TT +243.5, FF +305.7) | signoff-6, a43acf0 | met |
-| hold at SS and FF | 8 ps uncertainty, slack at least 0 | +20.0 ps at SS, +6.4 ps at FF (`func` and `shift`) | signoff-6, a43acf0 | met |
-| fabric clock and shift mode | 2.0 ns, 10 ns | met at every corner, shift setup +4,775.7 ps | signoff-6, a43acf0 | met |
-| port budgets and port-register skew | west 390, east 555, ring 610, AHB 900 ps | met; port registers within 22.7 ps of their mean arrival in `func` (40.3 ps in `shift`, limit 500 ps, at a new counter register) | signoff-6, a43acf0 | met |
-| ingress to egress | at most 10 cycles | 5 cycles | signoff-6, a43acf0 | met |
-| ring feedthrough | exactly 2 cycles | 2 cycles | signoff-6, a43acf0 | met |
-| input rate | at least 0.99 beats a cycle | 1.000 | signoff-6, a43acf0 | met |
-| header rate | at least 1.95 headers a cycle | 1.972 | signoff-6, a43acf0 | met |
-| hazard check, release and allocation | one cycle | one cycle, 16-cycle retire round trip | signoff-6, a43acf0 | met |
-| SLVT share | at most 25% of cells | 2.57% | signoff-6, a43acf0 | met |
-| static IR drop, the block's share | at most 1.5% per rail (of the specification's 3%) | 1.07% VDD, 0.87% VSS (estimates) | signoff-6, a43acf0 | met |
-| power on the sustained workload | no limit | 78.9 mW (estimate), 79.3 mW in release 1.1 | signoff-6, a43acf0 | met |
-| outline | die 135.648 x 203.580 um, 1.5 tall to wide | 27,615.2 um2, 1.501, unchanged from release 1.1 (frozen check) | signoff-6, a43acf0 | met |
-| starting utilization | 46% | 45.9% at first placement, 50.1% as routed | signoff-6, a43acf0 | met |
-| cells as placed | about 50,000 | 49,215 without taps and fill (776 added by the ECO, none removed, moved or resized) | signoff-6, a43acf0 | met |
-| bus plan as built | 90% on planned layers, stations within 10 um | 99.7% payload, 92.0% ring, 99.5% header channels; stations within 3.3 um | signoff-6, a43acf0 | met |
-| DRC and LVS | no class of error beyond a stock block | 0 judged markers, LVS clean | signoff-6, a43acf0 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20, all by the main testbench alone | signoff-6, a43acf0 | met |
-| coverage | 90% of lines and branches | 100%, 100% | signoff-6, a43acf0 | met |
-| equivalence | the final netlist equal to the RTL | proved against the netlist of the patched RTL (sign-off `equiv`, `rtl`) and, register by register, by the ECO's own check | signoff-6, a43acf0 | met |
+| core clock, setup at SS | 1.111 ns and 1.000 ns, 25 ps uncertainty | +114.7 ps (TT +243.5, FF +305.7) | +21.3 ps (TT +139.8, FF +201.1) | met |
+| hold at SS and FF, `func` and `shift` | 8 ps uncertainty, slack at least 0 | +20.0 ps SS, +6.4 ps FF | +24.5 ps SS (+23.3 in `shift`), +9.1 ps FF | met |
+| fabric clock and shift mode | 2.0 ns, 10 ns | met, shift setup +4,775.7 ps | met, shift setup +4,765.0 ps | met |
+| port budgets | west 390, east 555, ring 610, AHB 900 ps | met | met | met |
+| port-register skew | 5% of the period | 22.7 ps `func`, 40.3 ps `shift` | 52.3 ps `func` against 50 before the clock ECO; 44.6 ps after it by the flow's measure; 52.5 ps `shift` (limit 500) | 900 MHz met; grade open until the release run |
+| ingress to egress | at most 10 cycles | 5 cycles | 5 cycles | met |
+| ring feedthrough | exactly 2 cycles | 2 cycles | 2 cycles | met |
+| input rate, beat bandwidth | at least 0.99 beats a cycle; 63.0 GB/s for the grade | 1.000, 57.6 GB/s | 1.000, 64.0 GB/s | met |
+| header rate | at least 1.95 headers a cycle | 1.972 | 1.972 | met |
+| hazard check, release and allocation | one cycle | one cycle, 16-cycle round trip | one cycle, 16-cycle round trip | met |
+| SLVT share | at most 25% of cells | 2.57% | 3.60% | met |
+| static IR drop, the block's share | at most 1.5% per rail | 1.07% VDD, 0.87% VSS (estimates) | 1.41% VDD, 1.15% VSS (estimates) | met |
+| power on the sustained workload | no limit | 78.9 mW (estimate) | 88.5 mW (estimate) | reported |
+| outline | die 135.648 x 203.580 um, the 900 MHz block's for the grade | 27,615.2 um2, 1.501 | the same, kept by the frozen check, abstract equal (`make lef-compare`) | met |
+| starting utilization | 46% (900 MHz); at most 48% (grade) | 45.9% | 46.1% | met |
+| cells as placed | about 50,000 | 49,215 | 49,642, and 532 spare and tie cells | met |
+| bus plan as built | 90% on planned layers, stations within 10 um | 99.7%, 92.0%, 99.5%; 3.3 um | 99.7%, 93.4%, 99.5%; 2.7 um | met |
+| DRC and LVS | no class of error beyond a stock block | 0 judged markers, LVS clean | 0 judged markers, LVS clean | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | not run at 1.000 ns (locked bench, pending); same RTL as 900 MHz | 900 MHz met; grade pending |
+| coverage | 90% of lines and branches | 100%, 100% | not run at 1.000 ns (locked bench, pending); same RTL | 900 MHz met; grade pending |
+| testbench on RTL and netlists | every run passes | 16 of 16 runs, 24 of 24 netlist runs | 15 of 16 and 22 of 24: the `payload` run stops at the locked bench's watchdog at 1.000 ns (pending) | 900 MHz met; grade pending |
+| equivalence | the final netlist equal to the RTL | proved (`equiv`, `rtl`) | proved (`equiv`, `rtl`) | met |
+| scan, reset, counters | 8 balanced chains shift; no unknown control output after reset; counters wrap | 1,183 to 1,216 flip-flops a chain; pass; pass | 1,187 to 1,188; pass; pass | met |
 
-Every figure in the table comes from run `signoff-6`, the whole
-`make signoff` of a clean checkout of commit `a43acf0`, and its own checks
-(run record `runs/signoff-6.rst`). The outline is frozen with the RTL: die
-135.648 x 203.580 um, core 131.328 x 197.100 um, which gives 45.9%
-utilization at the first placement. Power and drop figures rest on the
-register files' typical-only views and the specification's macro powers,
-so they are estimates.
+Every figure comes from run `signoff-7`, the whole `make signoff
+SIGNOFF_ARGS=--record` of a clean checkout of commit `773c960`, and its
+own checks (run record `runs/signoff-7.rst`), unless the row names another
+run. The 900 MHz block's layout is release 1.2's, rebuilt from commit
+`5f14b4d`, and its figures equal those of run `signoff-6`. Power and drop
+figures rest on the register files' typical-only views and the
+specification's macro powers, so they are estimates.
 
 ## Release
 
@@ -78,17 +83,21 @@ so they are estimates.
 |---|---|---|---|
 | 1.0 | `929162c` | first release | `runs/release-1.0.rst` |
 | 1.1 | `3cbf327` | register-file clocks gated by their enables, power grid with each M6 strap under its rail's M8 strap, the block's share of the drop held to 1.5%, M8 obstructed in the abstract, timing models of scan shift | `runs/release-1.1.rst` |
-| 1.2 | `5f14b4d` | poisoned TLPs (EP set) dropped and counted in `TLP_POISONED` at 0x044, as an ECO on release 1.1's routed layout (776 cells added, none moved or removed); RTL patch in `eco/`, frozen again at `bb46bdd`; both clock pins of every register file in the clock report | `runs/release-1.2.rst`, `runs/eco-1.rst` |
+| 1.2 | `5f14b4d` | poisoned TLPs (EP set) dropped and counted in `TLP_POISONED` at 0x044, as an ECO on release 1.1's routed layout (776 cells added, none moved or removed); RTL patch frozen again at `bb46bdd`; both clock pins of every register file in the clock report | `runs/release-1.2.rst`, `runs/eco-1.rst` |
+| 1.3 | see `runs/release-1.3.rst` | the 1.0 GHz grade `crx_ingress_1ghz` beside the 900 MHz block, from one RTL (release 1.2's patch folded into `rtl/`); spare cells; counter wrap bench; the 900 MHz block rebuilt from release 1.2's commit | `runs/signoff-7.rst`, `runs/place-1ghz.rst` |
 
 Each release builds from a checkout of its own commit with `make release`,
-which rebuilds the layout, runs the release sign-off, the own checks, the
-views and the hand-off. The hand-off is what `make handoff` gathers in
-`build/handoff/`: the routed database, GDS, LEF, Liberty of both modes at
-SS and FF, netlists, SPEF, SDC for each mode, the sign-off timing and drop
-reports, the bus plan with its as-built check and the testbench's latency
-measurements. The integration notes (`doc/integration.rst`) list each view
-and what a top needs to place the two instances, including the contacts
-on the M9 straps that the chip's share of the drop assumes.
+which rebuilds the layouts, runs the release sign-off of each level, the
+own checks, the views and the hand-off. Since release 1.3 the 900 MHz block
+is rebuilt from release 1.2's commit in a worktree (`make release-900`),
+which stops unless its routed DEF has release 1.2's digest. The hand-off in
+`build/handoff/crx_ingress/` and `build/handoff/crx_ingress_1ghz/` holds,
+for each grade, the routed database, GDS, LEF, Liberty of both modes at SS
+and FF, netlists, SPEF, SDC for each mode, the sign-off timing and drop
+reports, the bus plan with its as-built check, the testbench's latency
+measurements and, for the grade, the list of its spare cells. The
+integration notes (`doc/integration.rst`) list each view and what a top
+needs to place the two instances.
 
 ## Building and testing
 
@@ -96,26 +105,29 @@ The test command, which CI runs, is
 
     make ci
 
-It checks the generated test cases against the reference model, runs the
-testbench, its coverage and its mutants under the sign-off command on the
-patched RTL, synthesizes the frozen RTL, proves the netlist equal to it,
-runs the flow through global placement with its floorplan check, proves the
-placed netlist equal to the frozen RTL, runs the early constraint check on
-the placed layout, then synthesizes the patched RTL and proves that netlist
-equal to it. It took 21 minutes on a clean clone of commit `a43acf0`, with
-4 jobs beside another run.
+It checks the generated test cases against the reference model and prints
+the workload's link share, runs the testbench, its coverage and its
+mutants under the sign-off command on the 900 MHz level, runs the
+testbench on the grade, synthesizes `rtl/` for the grade, proves the
+netlist equal to it, runs the grade's flow through global placement with
+its floorplan check, proves the placed netlist equal to the RTL, runs the
+early constraint check on the grade's placed layout and on the 900 MHz
+block's netlist (synthesized in release 1.2's worktree). It took 22 minutes on a clean clone of commit `773c960` with 4 jobs beside another run.
 
 | Target | What it does |
 |---|---|
 | `make ci` | the CI steps above |
-| `make signoff` | rebuilds release 1.1's layout to GDS (about five minutes) and checks it against that release's digest, makes the ECO of release 1.2 on it (under three minutes), proves the ECO's netlist, runs the whole sign-off command and the project's own checks (scan shift simulation, four-state reset simulation, SLVT share, bench latencies, bus plan as built, floorplan, clock report), in about 60 minutes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make eco`, `make eco-check` | the ECO stage on the base layout with its GDS and pictures, and the proof of its netlist against the netlist of the patched RTL |
-| `make eco-points` | finds, with the equivalence checker, the inputs whose function the RTL patch changes, and writes `eco/netlist_points.txt` (run again when the patch changes) |
+| `make signoff` | builds both levels from a clean checkout (release 1.2's layout and ECO from its commit, about 15 minutes; the grade's flow to GDS, about 7 minutes), runs the whole sign-off command on each, one after the other, and the own checks of each (scan shift simulation, four-state reset simulation, counter wrap, SLVT share, bench latencies, bus plan as built, floorplan, clock report); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make release-900` | release 1.2's layout and ECO, rebuilt in `build/release-1.2` from commit `5f14b4d`, held to its digest |
+| `make place`, `make final` | the grade's flow through placement, and to GDS with its picture |
+| `make path-classes` | worst setup slack by class of paths at a stage (`CLASS_STAGE`) |
+| `make counter-wrap` | the counter wrap bench (`verif/`) |
 | `make model` | the protocol models, outside CI |
-| `make views` | the hand-off views of the routed layout (GDS, LEF abstract, Liberty of `func` and `shift` at SS and FF, netlists, SPEF, SDC for each mode), each read back and checked |
-| `make handoff` | gathers the routed database, the views, the sign-off timing and drop reports, the bus plan with its as-built check and the bench latencies in `build/handoff/` |
-| `make release` | from a checkout without changes, rebuilds everything, runs the release sign-off, the own checks, the views and the hand-off |
-| `make hold-report`, `make clock-report` | hold cells by endpoint class, clock arrival and skew, of the routed layout |
+| `make views` | the grade's hand-off views (GDS, LEF abstract, Liberty of `func` and `shift` at SS and FF, netlists, SPEF, SDC for each mode), each read back and checked |
+| `make lef-compare` | the grade's abstract against the 900 MHz block's: size, pins and obstructions |
+| `make handoff`, `make handoff-900` | gather each grade's hand-off |
+| `make release` | from a checkout without changes, rebuilds both levels, runs the release sign-off of each, the own checks, the views, the abstract comparison and the hand-off |
+| `make hold-report`, `make clock-report` | hold cells by endpoint class, clock arrival and skew, of the grade's routed layout |
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts
 (`FLOW_HOME`), OpenROAD, KLayout, Verilator, Python 3, and the `signoff`
@@ -129,16 +141,15 @@ the committed files.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, as frozen for release 1.1 |
-| `eco/` | the RTL change of release 1.2 as a patch, the inputs it changes and the netlist change that the ECO stage applies |
+| `rtl/` | SystemVerilog, one module per file, release 1.2's function for both grades |
 | `tb/` | testbench and the macro models |
-| `verif/` | a second bench top: the testbench with `scan_en` high and the register files' clock edges counted |
-| `model/` | reference model, which also generates `tests/cases/` |
+| `verif/` | second bench tops: the testbench with `scan_en` high and the register files' clock edges counted, and the counter wrap bench |
+| `model/` | reference model, which also generates `tests/cases/` and computes the workload's link share |
 | `formal/` | protocol models |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, pins, scan, placement, clock tree, routing, GDS and hand-off view stages |
+| `constraints/` | SDC for the `func` and `shift` modes of each level |
+| `flow/` | floorplan, power grid, pins, scan, placement, spare cells, clock tree, routing, GDS and hand-off view stages |
 | `scripts/` | checks of the project's own and the scripts around the flow |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, microarchitecture, integration notes, design review, bus plan, protocol models |
-| `runs/` | run table, run records, the sign-off record and the layout picture |
+| `signoff/` | sign-off configuration of each level, locked limits and open items |
+| `doc/` | specification, interface, microarchitecture, integration notes, design review, bus plan, protocol models, ECO of release 1.2 |
+| `runs/` | run table, run records, the sign-off record and the layout pictures |
 | `tools/` | everything that names the in-house tools |
