@@ -611,11 +611,17 @@ Keep-outs and routing blockages
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database into
-``build/views``, and ``make handoff`` gathers them into ``build/handoff``
-with the database, the sign-off run's timing and drop reports, the bus plan
-with its as-built check and the testbench's latencies, listed with their
-sources in ``MANIFEST.txt``.
+``make views`` builds the grade's views from its routed database into
+``build/views``, and ``make handoff`` gathers them into
+``build/handoff/crx_ingress_1ghz`` with the database, the sign-off run's
+timing and drop reports, the bus plan with its as-built check, the
+testbench's latencies and the list of spare cells, listed with their
+sources in ``MANIFEST.txt``. The 900 MHz block's views are made by release
+1.2's own scripts in its worktree, and ``make handoff-900`` gathers them
+into ``build/handoff/crx_ingress`` in the same way. The table names the
+900 MHz block's files; the grade's carry ``crx_ingress_1ghz`` in place of
+``crx_ingress`` (``crx_ingress_1ghz_slow.lib`` and so on), and every view
+of both holds the cell ``crx_ingress``.
 
 .. list-table::
    :header-rows: 1

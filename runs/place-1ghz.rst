@@ -157,6 +157,10 @@ Settings changed for the grade
      - none
      - 1% of the standard cells
      - cells for a later metal-only ECO
+   * - clock ECO after routing (``clock_eco_skew_share``)
+     - none
+     - leaf buffers of port registers more than 4.5% of the period from their mean sized up
+     - port-register skew of 52.3 ps against 50 in run ``signoff-7`` (see its record)
 
 Every other plan carries over unchanged: pins and pin order, macro bands
 and orientations, ring stations, bus plan and its layers, power grid, scan
