@@ -112,7 +112,7 @@ testbench on the grade, synthesizes `rtl/` for the grade, proves the
 netlist equal to it, runs the grade's flow through global placement with
 its floorplan check, proves the placed netlist equal to the RTL, runs the
 early constraint check on the grade's placed layout and on the 900 MHz
-block's netlist (synthesized in release 1.2's worktree). It took 22 minutes on a clean clone of commit `773c960` with 4 jobs beside another run.
+block's netlist (synthesized in release 1.2's worktree). It took 22 minutes on a clean clone of commit `48426df` with 4 jobs beside another run (9 passed, 0 failed; the grade's bench run OPEN on its pending payload run).
 
 | Target | What it does |
 |---|---|
