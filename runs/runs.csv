@@ -36,3 +36,5 @@ flow-1g-2,1b498f2,grade to detailed route and sign-off timing,34.6,0,8.2,0,0,546
 flow-1g-3,f9df8ee,grade with spare cells to detailed route,21.0,0,9.2,0,0,54858,
 signoff-7 crx_ingress,773c960,whole sign-off,114.7,0,6.4,0,0,49215,12779
 signoff-7 crx_ingress_1ghz,773c960,whole sign-off,21.3,0,9.1,0,0,50174,12851
+release-1.3 crx_ingress,e6301fb,release sign-off,114.7,0,6.4,0,0,49215,12779
+release-1.3 crx_ingress_1ghz,e6301fb,release sign-off with the clock ECO,21.6,0,9.1,0,0,50174,12851

@@ -67,8 +67,9 @@ every port register more than 4.5% of the period from the mean, then
 routes those nets again. On this layout it resized the two leaves of
 ``u_egress.pld_main_data`` (``BUFx8`` to ``BUFx12f``), rerouted 3 nets
 with no router violation, and its own measure went from 50.2 ps (sign-off
-52.3 ps) to 44.6 ps. The sign-off clock check of the layout with the ECO
-is in the release run.
+52.3 ps) to 44.6 ps. In the release run (``runs/release-1.3.rst``) the
+sign-off clock check of the layout with the ECO passed at 46.1 ps, 0 of
+1,846 port registers over.
 
 Both grades
 -----------

@@ -24,32 +24,34 @@ layout is release 1.2's
 ## Status
 
 The 900 MHz block, `crx_ingress`, is **signed off**: run `signoff-7`
-gave SIGNOFF PASS with every check of the sign-off command passed, and all
-of the project's own checks passed. Its layout is release 1.2's (commit
+gave SIGNOFF PASS with every check of the sign-off command passed, all
+of the project's own checks passed, and `make release` of release 1.3
+(commit `e6301fb`) gave SIGNOFF PASS with `--release`. Its layout is release 1.2's (commit
 `5f14b4d`), rebuilt from that commit, with the same routed DEF.
 
-The 1.0 GHz grade, `crx_ingress_1ghz`, is **not signed off**. In run
-`signoff-7` it met every target that could be measured, except one: 7 of
-1,846 port registers were 52.3 ps from their mean clock arrival at SS
-against 50 ps. The flow's clock ECO stage on the routed database (commit
-`7011877`) sizes up their leaf buffer and brings them to 44.6 ps by its own
-measure; the sign-off clock check of that layout is in the release run.
-The other open items stand in `signoff/pending` and come from the locked
-testbench, not the design: its `payload` run waits for a phase between the
-two clocks that never occurs when the core period is exactly 1.000 ns and
-the fabric period 2.000 ns, so the run stops at its watchdog on the RTL and
-both netlists, and coverage, mutants and the latency own check, which need
-every run to pass, cannot complete at that period. The same RTL passes all
-of them at 900 MHz in the same run. The grade's spare cells (456 in 38
+The 1.0 GHz grade, `crx_ingress_1ghz`, is **not signed off**. It meets
+every target that can be measured at its period, but the release
+sign-off of release 1.3 (`runs/release-1.3.rst`) ended SIGNOFF FAIL on
+four checks that stand in `signoff/pending`, all for one cause in the
+locked testbench, not in the design: its `payload` run waits for a phase
+between the two clocks that never occurs when the core period is exactly
+1.000 ns and the fabric period 2.000 ns, so the run stops at its watchdog
+on the RTL and both netlists (`bench`, `gatesim`), and `coverage`,
+`mutants` and the latency own check, which need every run to pass, cannot
+complete at that period. The same RTL passes all of them at 900 MHz in the
+same runs. Run `signoff-7` also found 7 port registers 52.3 ps from their
+mean clock arrival against 50 ps; the flow's clock ECO stage on the routed
+database (commit `7011877`) sizes up their leaf buffers, and the release
+run's clock check passed at 46.1 ps. The grade's spare cells (456 in 38
 clusters, `doc/integration.rst`) are counted apart.
 
 | Target | Limit | `crx_ingress`, 900 MHz | `crx_ingress_1ghz`, 1.0 GHz | State |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.111 ns and 1.000 ns, 25 ps uncertainty | +114.7 ps (TT +243.5, FF +305.7) | +21.3 ps (TT +139.8, FF +201.1) | met |
+| core clock, setup at SS | 1.111 ns and 1.000 ns, 25 ps uncertainty | +114.7 ps (TT +243.5, FF +305.7) | +21.3 ps (TT +139.8, FF +201.1); +21.6 ps in release-1.3 with the clock ECO | met |
 | hold at SS and FF, `func` and `shift` | 8 ps uncertainty, slack at least 0 | +20.0 ps SS, +6.4 ps FF | +24.5 ps SS (+23.3 in `shift`), +9.1 ps FF | met |
 | fabric clock and shift mode | 2.0 ns, 10 ns | met, shift setup +4,775.7 ps | met, shift setup +4,765.0 ps | met |
 | port budgets | west 390, east 555, ring 610, AHB 900 ps | met | met | met |
-| port-register skew | 5% of the period | 22.7 ps `func`, 40.3 ps `shift` | 52.3 ps `func` against 50 before the clock ECO; 44.6 ps after it by the flow's measure; 52.5 ps `shift` (limit 500) | 900 MHz met; grade open until the release run |
+| port-register skew | 5% of the period | 22.7 ps `func`, 40.3 ps `shift` | 46.1 ps `func` in release-1.3 with the clock ECO (52.3 ps in signoff-7 before it), 52.5 ps `shift` (limit 500) | met |
 | ingress to egress | at most 10 cycles | 5 cycles | 5 cycles | met |
 | ring feedthrough | exactly 2 cycles | 2 cycles | 2 cycles | met |
 | input rate, beat bandwidth | at least 0.99 beats a cycle; 63.0 GB/s for the grade | 1.000, 57.6 GB/s | 1.000, 64.0 GB/s | met |
@@ -84,7 +86,7 @@ specification's macro powers, so they are estimates.
 | 1.0 | `929162c` | first release | `runs/release-1.0.rst` |
 | 1.1 | `3cbf327` | register-file clocks gated by their enables, power grid with each M6 strap under its rail's M8 strap, the block's share of the drop held to 1.5%, M8 obstructed in the abstract, timing models of scan shift | `runs/release-1.1.rst` |
 | 1.2 | `5f14b4d` | poisoned TLPs (EP set) dropped and counted in `TLP_POISONED` at 0x044, as an ECO on release 1.1's routed layout (776 cells added, none moved or removed); RTL patch frozen again at `bb46bdd`; both clock pins of every register file in the clock report | `runs/release-1.2.rst`, `runs/eco-1.rst` |
-| 1.3 | see `runs/release-1.3.rst` | the 1.0 GHz grade `crx_ingress_1ghz` beside the 900 MHz block, from one RTL (release 1.2's patch folded into `rtl/`); spare cells; counter wrap bench; the 900 MHz block rebuilt from release 1.2's commit | `runs/signoff-7.rst`, `runs/place-1ghz.rst` |
+| 1.3 | `e6301fb` | the 1.0 GHz grade `crx_ingress_1ghz` beside the 900 MHz block, from one RTL (release 1.2's patch folded into `rtl/`); spare cells; counter wrap bench; the 900 MHz block rebuilt from release 1.2's commit; the grade not signed off (locked bench, `signoff/pending`) | `runs/release-1.3.rst`, `runs/signoff-7.rst`, `runs/place-1ghz.rst` |
 
 Each release builds from a checkout of its own commit with `make release`,
 which rebuilds the layouts, runs the release sign-off of each level, the
