@@ -154,6 +154,10 @@ level-checks:
 	  SCAN_CHAINS=$(BLOCK_DIR)/scan_chains.txt BENCH_REPORT_DIR=build/signoff/$(GRADE) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-report FLOW_DIR=$(BLOCK_DIR) || status=1; \
+	$(MAKE) --no-print-directory bench-exact-period || { \
+	  if grep -q '^bench-exact-period ' signoff/pending; then \
+	    echo "level-checks: bench-exact-period failed, a listed miss in signoff/pending"; \
+	  else status=1; fi; }; \
 	exit $$status
 
 .PHONY: level-checks level-checks-900 bench-1ghz early-900

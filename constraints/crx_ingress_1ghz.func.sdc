@@ -1,5 +1,5 @@
 # clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period 999 [get_ports core_clk]
 create_clock -name fab_clk -period 2000 [get_ports fab_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -73,16 +73,16 @@ set_output_delay {*}$core -max 555 [get_ports {scan_out[*]}]
 
 # asynchronous reset
 # bound core_rst_n to one core period because it is asynchronous and feeds only the reset synchronizer
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 999 -ignore_clock_latency -from [get_ports core_rst_n]
 # drop the hold check on core_rst_n because its release has no phase relation to core_clk
 set_false_path -hold -from [get_ports core_rst_n]
 
 # crossings
 # bound fabric to core paths to one core period, since each ends at the request synchronizer or at an address or data word held from before the request until after the acknowledge
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay 999 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # drop hold from fabric to core because the two clocks are asynchronous
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # bound core to fabric paths to one core period, since each ends at the acknowledge or core-reset synchronizer or at read data held until the request falls
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay 999 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # drop hold from core to fabric because the two clocks are asynchronous
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

@@ -45,7 +45,7 @@ Speed grades
      - ``crx_ingress_1ghz``
    * - ``core_clk`` in ``func``
      - 900 MHz (1.111 ns)
-     - 1.0 GHz (1.000 ns)
+     - 1.0 GHz (1.000 ns), signed off at 0.999 ns
    * - layout
      - release 1.2's, rebuilt from commit ``5f14b4d``
      - its own, from the same RTL and floorplan plan
@@ -66,6 +66,14 @@ obstructions). The transaction layer and the coherence engine must run on
 the grade's core clock, so that the 16-cycle retire round trip holds. A
 top that changes grade swaps the views and its clock constraints, and
 balances its tree to the grade's insertion delays below.
+
+The grade's constraints, timing models and sign-off are at a core period
+of 0.999 ns, 1 ps inside 1.000 ns, because the testbench's ``payload`` run
+cannot complete at exactly 1.000 ns against the 2.000 ns fabric clock (the
+specification gives the cause under Speed grades). A top constrains the
+grade at 1.000 ns; the slack of the block's internal paths is then 1 ps
+more than its sign-off shows, and its timing models' arcs do not depend on
+the period.
 
 The grade carries spare cells for a metal-only ECO. The flow's spare stage
 (``flow/spares.tcl``) adds them after placement and before the clock tree:
