@@ -368,12 +368,15 @@ testbench run or flow run that covers it.
        core-clock path loses 111.1 ps: release 1.2's layout would read
        +3.6 ps at SS at 1.000 ns, and a placement accepted at -50 ps would
        end near -59 ps at sign-off.
-     - The grade is synthesized again at 1.000 ns and laid out anew.
+     - The grade is synthesized again at its own period and laid out
+       anew (at 0.999 ns, 1 ps inside 1.000 ns, so that every run of the
+       testbench completes; specification section Speed grades).
        Placed timing at SS, with scan flops, clock gates, OCV and
        uncertainty in, must be at least +10 ps, and a path class more than
        50 ps short is fixed in the RTL or the floorplan, not by repair.
      - placement run record of the grade (``runs/place-1ghz.rst``: +67.9 ps
-       placed, every class within the plan), sign-off ``slack`` of
+       placed at 1.000 ns in ``flow-1g-3``, +108.6 ps at 0.999 ns in
+       ``flow-1g-4``, every class within the plan), sign-off ``slack`` of
        ``crx_ingress_1ghz``
    * - D3
      - medium
@@ -384,8 +387,9 @@ testbench run or flow run that covers it.
        most 48%, with the parser band and the payload channel (at most 60%)
        at release 1.2's densities.
      - floorplan stage (fails above 48%) and floorplan check of the grade:
-       46.1% at the start, parser band 24% (23% in release 1.2), payload
-       channel 27% (27%)
+       46.1% at the start in ``flow-1g-3`` and 46.2% in ``flow-1g-4``,
+       parser band 24% and 23% (23% in release 1.2), payload channel 27%
+       (27%)
    * - D4
      - high
      - The chip's share of the drop was agreed for the 900 MHz current. At

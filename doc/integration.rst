@@ -13,11 +13,13 @@ sign-off run of release 1.2, which includes the flow's clock report, or
 from its routed database. The pin tables were taken by
 ``scripts/pin_table.py`` from release 1.1's layout (run signoff-5, commit
 06a588d), and run signoff-6's frozen check found the pins, their order and
-the outline of release 1.2 equal to that layout's. Run signoff-7 (commit
-773c960) is the run of record of release 1.3 for both grades, and its
+the outline of release 1.2 equal to that layout's. Run signoff-8 (commit
+f7b80a2) is the run of record of release 1.3 for both grades, and its
 frozen check found the grade's ports, pins, pin order and outline equal to
 release 1.2's. The timing models' figures were taken by ``make views`` on
-the layouts of run signoff-7. Figures that
+the 900 MHz block's layout, release 1.2's, and on the grade's layout of
+commit f7b80a2, whose routed DEF (SHA-256 ``e36e0942...``) is the one of
+run signoff-8 and of the release run. Figures that
 rest on the register files' typical-only views or on the specification's
 macro powers are estimates.
 
@@ -54,7 +56,7 @@ Speed grades
      - ``crx_ingress_1ghz.*``, holding the cell ``crx_ingress``
    * - spare cells
      - none
-     - 456, listed in the hand-off
+     - 468, listed in the hand-off
 
 Everything else is common: the function and every cycle count at the pins,
 ``fab_clk`` at 500 MHz, scan shift at 100 MHz, the port budgets in ps, the
@@ -77,8 +79,9 @@ the period.
 
 The grade carries spare cells for a metal-only ECO. The flow's spare stage
 (``flow/spares.tcl``) adds them after placement and before the clock tree:
-456 cells, 1% of the standard cells, in 38 clusters on a grid of 18.76 by
-17.92 um over the rows, clear of the macros, their halos and the flow's
+468 cells, 1% of the 46,040 standard cells placed before it, in 39
+clusters of 12 on a grid of 18.76 by 17.92 um (7 by 11 points, 41 of them
+free) over the rows, clear of the macros, their halos and the flow's
 fences. Each cluster holds two ``INVx1``, two ``BUFx2``, two ``NAND2x1``,
 two ``NOR2x1``, one ``AOI21x1``, one ``OAI21x1``, one ``AO22x1`` (the
 kit has no two-input multiplexer, so an AO22 with one of the cluster's
@@ -91,7 +94,7 @@ are named ``spare_NN_ROLE_K`` and their tie nets ``spare_NN_tieK_net``.
 ``views/spare_cells.txt`` in the hand-off lists each with its master, place
 and cluster.
 
-The sign-off configuration has no entry for the spares. In run signoff-7
+The sign-off configuration has no entry for the spares. In run signoff-8
 its structure, equivalence, RTL, placement, routing, DRC and LVS checks of
 the grade passed with them in, and its cell count (``size``) counts the
 synthesized netlist, which has no spares. The project's own checks treat
@@ -358,8 +361,9 @@ ps, in ``func``. From run signoff-6 (commit a43acf0):
 
 The timing models carry the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of each clock pin. At zero input slew they give,
-in ps, from ``make views`` of each grade's layout as built in run
-signoff-7 (commit 773c960), the same in ``func`` and ``shift``:
+in ps, from ``make views`` of each grade's layout (the 900 MHz block's in
+the first build of release 1.3, the grade's at commit f7b80a2, both the
+layouts of run signoff-8), the same in ``func`` and ``shift``:
 
 .. list-table::
    :header-rows: 1
@@ -371,22 +375,23 @@ signoff-7 (commit 773c960), the same in ``func`` and ``shift``:
    * - ``core_clk``
      - SS
      - 179.4 to 282.6
-     - 170.3 to 325.0
+     - 195.3 to 289.5
    * - ``core_clk``
      - FF
      - 109.5 to 175.3
-     - 101.0 to 200.5
+     - 115.9 to 179.1
    * - ``fab_clk``
      - SS
      - 239.4 to 256.4
-     - 256.6 to 275.5
+     - 224.2 to 239.5
    * - ``fab_clk``
      - FF
      - 138.0 to 147.2
-     - 148.0 to 157.9
+     - 129.8 to 137.5
 
-The grade's longest insertion delay is about 40 ps longer than the 900 MHz
-block's, so a top that changes grade balances its tree again.
+The grade's ``core_clk`` insertion delays are up to 16 ps longer and its
+``fab_clk`` delays about 15 ps shorter than the 900 MHz block's, so a top
+that changes grade balances its tree again.
 
 Flow control
 ------------
@@ -575,8 +580,9 @@ meets the 3% with any block figure up to 1.5%. From run signoff-6
      - 2.13% (14.9 mV) by this run, 1.5% by the specification
 
 The grade draws more current. From the power and drop checks of run
-signoff-7 (commit 773c960), as estimates, with the limits' macro powers
-scaled to 1.0 GHz (3.4 and 2.3 mW):
+signoff-8 (commit f7b80a2), as estimates, with the limits' macro powers
+scaled to 1.0 GHz (3.4 and 2.3 mW) and the grade's workload run at its
+sign-off period of 0.999 ns:
 
 .. list-table::
    :header-rows: 1
@@ -592,10 +598,10 @@ scaled to 1.0 GHz (3.4 and 2.3 mW):
      - 1.07%, 0.87%
      - at most 85 mOhm
    * - ``crx_ingress_1ghz``
-     - 88.5 mW
-     - 126 mA
-     - 1.41%, 1.15%
-     - at most 75 mOhm
+     - 88.9 mW
+     - 127 mA
+     - 1.42%, 1.24%
+     - at most 74 mOhm
 
 The last column is the resistance from the chip's bumps to the block's M9
 pins that keeps the chip's share within 10.5 mV, after the 0.9 mV (900

@@ -331,9 +331,12 @@ Speed grades
 The 1.0 GHz grade uses this microarchitecture unchanged. Every pipeline
 stage, bypass and cycle count above holds at both periods, and no stage was
 added or moved for the grade. The plan allowed an RTL change only where a
-placed timing report at 1.000 ns showed a class of paths more than 50 ps
-short. None was: at placement the tightest classes were the parser's first
-stage from ``u_tlp_rx.held_valid`` (+67.9 ps), the queue heads into the
-hazard table (+69.7 ps) and the counter increments (+71.7 ps), which leaves
-the hazard loop its one cycle (run record ``runs/place-1ghz.rst``, run
-``flow-1g-3``).
+placed timing report at the grade's period showed a class of paths more
+than 50 ps short. None was: at 1.000 ns the tightest classes at placement
+were the parser's first stage from ``u_tlp_rx.held_valid`` (+67.9 ps), the
+queue heads into the hazard table (+69.7 ps) and the counter increments
+(+71.7 ps), which leaves the hazard loop its one cycle (run record
+``runs/place-1ghz.rst``, run ``flow-1g-3``). At 0.999 ns, the period at
+which the grade is signed off (specification, Speed grades), the tightest
+were the hazard table into the egress (+108.6 ps) and the parser's first
+stage (+118.3 ps) (run ``flow-1g-4``).

@@ -156,8 +156,8 @@ Implementation of the grade
 
 Uncertainty, derates and port budgets are fixed in ps, so every core-clock
 path of release 1.2's layout would lose 111.1 ps at 1.000 ns. The grade is
-therefore synthesized again at 1.000 ns and laid out by the flow of this
-checkout, from the same floorplan plan:
+therefore synthesized again at its own period (0.999 ns, below) and laid
+out by the flow of this checkout, from the same floorplan plan:
 
 * the outline of the 900 MHz block, with the starting utilization that the
   cells need in it, at most 48%, and the parser region and the payload

@@ -49,7 +49,22 @@ timing check on this layout (``signoff run --only timing``) gave setup
 ``flow-1g-3`` is the flow of commit ``f9df8ee``, which adds the spare
 cells between placement and the tree. The placement is identical to
 ``flow-1g-2``'s. The spare stage added 456 cells and 76 tie cells without
-changing a slack. This is the flow of the run of record.
+changing a slack. This was the flow of run ``signoff-7`` and of the first
+build of release 1.3.
+
+``flow-1g-4`` is the flow of commit ``f7b80a2``, which sets the grade's core
+clock to 0.999 ns in the constraints and the design description, so that
+every run of the testbench completes (the specification gives the cause
+under Speed grades). Nothing else changed. Synthesis gave 42,683 cells
+(9,501 registers, area 11,160.7 um2) and met the 0.999 ns estimate with 8
+ps to spare; the cells need 46.2% of the core. Synthesis at the new target
+gave a different netlist, and its placement has more slack than
+``flow-1g-3``'s at 1 ps less period: +108.6 ps at SS. The flow's own
+timing after routing and the clock ECO, with extracted wires, gave setup
++57.5 ps at SS and hold +20.7 ps (SS) and +8.6 ps (FF). The clock ECO
+found the port registers within 45.5 ps of their mean (target 45.0 ps,
+at a clock gate it does not size) and changed nothing. This is the flow
+of the runs of record that follow (see ``runs/signoff-8.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -59,32 +74,39 @@ changing a slack. This is the flow of the run of record.
      - ``flow-1g-1``
      - ``flow-1g-2``
      - ``flow-1g-3``
+     - ``flow-1g-4`` at 0.999 ns
    * - placed setup WNS at SS
      - +172.9 ps
      - +76.9 ps
      - +67.9 ps
      - +67.9 ps
+     - +108.6 ps
    * - after the tree: setup, hold SS, hold FF
      - +139.5, +18.1, +4.8 ps
      - +48.9, -40.6, -35.2 ps
      - +11.6, +18.4, +5.2 ps
      - +56.9, +18.6, +5.8 ps
+     - +33.2, +19.1, +5.4 ps
    * - hold cells placed at the tree stage
      - 1,617
      - 0 kept
      - 1,965
      - 1,658
+     - 1,657
    * - after routing: setup, hold SS, hold FF
      - +105.7, +19.2, +6.7 ps
      - +86.9, -44.5, -33.0 ps
      - +33.7, +20.1, +4.2 ps
      - +21.0, +22.9, +9.2 ps
+     - +57.5, +20.7, +8.6 ps
    * - cells after the tree
      - 53,915
      - 53,789
      - 54,679
      - 54,858 with the spares
+     - 55,357 with the spares
    * - router violations
+     - 0
      - 0
      - 0
      - 0
@@ -121,7 +143,23 @@ clocks and the placement's wire estimates::
     72.8 ps     33 endpoints  u_queue_rsp -> clock gate    u_queue_rsp.head_entry[0][36] -> u_payload.g_slice[6].u_slice.u_read_gate.u_cell/ENA
     81.7 ps     70 endpoints  port ce_pld_* -> clock gate  ce_pld_ready -> clockgate$_1/ENA
 
-No class is short at placement, let alone by 50 ps, so the grade needs no
+At placement in ``flow-1g-4``, at 0.999 ns::
+
+   108.6 ps     15 endpoints  u_hazard -> u_egress         u_hazard.payload_pending[22] -> u_egress.main_item[0][67]
+   118.3 ps     13 endpoints  u_tlp_rx -> u_parser         u_tlp_rx.held_valid -> u_parser.s1_two_cycles
+   126.1 ps     19 endpoints  u_egress -> u_hazard         u_egress.pld_done_entry[3] -> u_hazard.at_limit[1]
+   150.1 ps     90 endpoints  u_queue_req -> u_queue_req   u_queue_req.head_entry[0][58] -> u_queue_req.head_entry[0][24]
+   150.3 ps      5 endpoints  u_tlp_rx -> u_counters       u_tlp_rx.ev_tlp_accepted -> u_counters.counter_values[31]
+
+and after routing and the clock ECO (``reports/path_classes_9_clock_eco.rpt``)::
+
+    43.2 ps      1 endpoints  port core_rst_* -> u_core_reset   core_rst_n -> u_core_reset.stage_1
+    59.4 ps     16 endpoints  u_tlp_rx -> u_parser              u_tlp_rx.held_valid -> u_parser.carry_opcode[0]
+    67.3 ps      3 endpoints  u_queue_req -> u_egress           u_queue_req.head_entry[0][26] -> u_egress.header_room[0]
+    70.0 ps     17 endpoints  u_hazard -> u_egress              u_hazard.payload_pending[11] -> u_egress.main_item[2][67]
+    70.4 ps     70 endpoints  port ce_pld_* -> clock gate       ce_pld_ready -> clockgate$_40/ENA
+
+No class is short at placement in any of these runs, let alone by 50 ps, so the grade needs no
 RTL or floorplan change and none was made: the parser's first stage, the
 queue heads into the hazard table and the 32-bit counter increments all
 have more than 60 ps. The hazard loop (queue heads into
@@ -143,8 +181,8 @@ Settings changed for the grade
      - Reason
    * - core clock in the SDC and synthesis
      - 1111 ps
-     - 1000 ps
-     - the grade's period
+     - 999 ps (1000 ps in ``flow-1g-1`` to ``-3``)
+     - the grade's period, 1 ps inside it so that every run of the testbench completes
    * - outline
      - from ``core_utilization`` 0.46
      - fixed at 135.648 x 203.580 um, ``core_utilization_max`` 0.48

@@ -38,3 +38,7 @@ signoff-7 crx_ingress,773c960,whole sign-off,114.7,0,6.4,0,0,49215,12779
 signoff-7 crx_ingress_1ghz,773c960,whole sign-off,21.3,0,9.1,0,0,50174,12851
 release-1.3 crx_ingress,e6301fb,release sign-off,114.7,0,6.4,0,0,49215,12779
 release-1.3 crx_ingress_1ghz,e6301fb,release sign-off with the clock ECO,21.6,0,9.1,0,0,50174,12851
+flow-1g-4,f7b80a2,grade at 0.999 ns to detailed route,57.5,0,8.6,0,0,55357,
+grade-0999 crx_ingress_1ghz,f7b80a2,whole sign-off of the grade in the working tree (record check against signoff-7 failed),58.8,0,6.8,0,0,50852,12962
+signoff-8 crx_ingress,f7b80a2,whole sign-off,114.7,0,6.4,0,0,49215,12779
+signoff-8 crx_ingress_1ghz,f7b80a2,whole sign-off at 0.999 ns,58.8,0,6.8,0,0,50852,12962
