@@ -171,8 +171,9 @@ cases:
 	python3 model/crx_model.py --check tests/cases
 	python3 model/crx_model.py --bandwidth tests/cases
 
-# Coverage and mutants run on the 900 MHz level, whose period the locked
-# testbench can run in full; the grade's bench runs on its own.
+# Coverage and mutants run on the 900 MHz level, of the same RTL, to keep
+# CI short; the grade's bench runs on its own, and the whole sign-off runs
+# the grade's coverage and mutants at its 0.999 ns.
 bench-mutants:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
 

@@ -19,7 +19,8 @@ frozen check found the grade's ports, pins, pin order and outline equal to
 release 1.2's. The timing models' figures were taken by ``make views`` on
 the 900 MHz block's layout, release 1.2's, and on the grade's layout of
 commit f7b80a2, whose routed DEF (SHA-256 ``e36e0942...``) is the one of
-run signoff-8 and of the release run. Figures that
+run signoff-8 and of the release run of release 1.3 (commit 7a34357),
+whose own ``make views`` gave the same figures. Figures that
 rest on the register files' typical-only views or on the specification's
 macro powers are estimates.
 

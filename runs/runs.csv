@@ -36,9 +36,11 @@ flow-1g-2,1b498f2,grade to detailed route and sign-off timing,34.6,0,8.2,0,0,546
 flow-1g-3,f9df8ee,grade with spare cells to detailed route,21.0,0,9.2,0,0,54858,
 signoff-7 crx_ingress,773c960,whole sign-off,114.7,0,6.4,0,0,49215,12779
 signoff-7 crx_ingress_1ghz,773c960,whole sign-off,21.3,0,9.1,0,0,50174,12851
-release-1.3 crx_ingress,e6301fb,release sign-off,114.7,0,6.4,0,0,49215,12779
-release-1.3 crx_ingress_1ghz,e6301fb,release sign-off with the clock ECO,21.6,0,9.1,0,0,50174,12851
+release-1.3-first crx_ingress,e6301fb,release sign-off of the superseded first build,114.7,0,6.4,0,0,49215,12779
+release-1.3-first crx_ingress_1ghz,e6301fb,release sign-off of the superseded first build at 1.000 ns (FAIL on the bench),21.6,0,9.1,0,0,50174,12851
 flow-1g-4,f7b80a2,grade at 0.999 ns to detailed route,57.5,0,8.6,0,0,55357,
 grade-0999 crx_ingress_1ghz,f7b80a2,whole sign-off of the grade in the working tree (record check against signoff-7 failed),58.8,0,6.8,0,0,50852,12962
 signoff-8 crx_ingress,f7b80a2,whole sign-off,114.7,0,6.4,0,0,49215,12779
 signoff-8 crx_ingress_1ghz,f7b80a2,whole sign-off at 0.999 ns,58.8,0,6.8,0,0,50852,12962
+release-1.3 crx_ingress,7a34357,release sign-off,114.7,0,6.4,0,0,49215,12779
+release-1.3 crx_ingress_1ghz,7a34357,release sign-off at 0.999 ns,58.8,0,6.8,0,0,50852,12962

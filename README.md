@@ -25,9 +25,9 @@ layout is release 1.2's
 
 Both levels are **signed off**. Run `signoff-8`, the whole `make signoff
 SIGNOFF_ARGS=--record` of a clean checkout of commit `f7b80a2`, gave
-SIGNOFF PASS for `crx_ingress` and for `crx_ingress_1ghz`. The release
-run of release 1.3, `make release` with `--release` on both levels, is
-recorded in `runs/release-1.3.rst`.
+SIGNOFF PASS for `crx_ingress` and for `crx_ingress_1ghz`, and `make
+release` of release 1.3 (commit `7a34357`) gave SIGNOFF PASS with
+`--release` for both, exit status 0 (`runs/release-1.3.rst`).
 
 The 900 MHz block's layout is release 1.2's (commit `5f14b4d`), rebuilt
 from that commit, with the same routed DEF.
@@ -88,7 +88,7 @@ specification's macro powers, so they are estimates.
 | 1.0 | `929162c` | first release | `runs/release-1.0.rst` |
 | 1.1 | `3cbf327` | register-file clocks gated by their enables, power grid with each M6 strap under its rail's M8 strap, the block's share of the drop held to 1.5%, M8 obstructed in the abstract, timing models of scan shift | `runs/release-1.1.rst` |
 | 1.2 | `5f14b4d` | poisoned TLPs (EP set) dropped and counted in `TLP_POISONED` at 0x044, as an ECO on release 1.1's routed layout (776 cells added, none moved or removed); RTL patch frozen again at `bb46bdd`; both clock pins of every register file in the clock report | `runs/release-1.2.rst`, `runs/eco-1.rst` |
-| 1.3 | this commit, until its run is recorded | the 1.0 GHz grade `crx_ingress_1ghz` beside the 900 MHz block, from one RTL (release 1.2's patch folded into `rtl/`), signed off at 0.999 ns; spare cells; counter wrap bench; the 900 MHz block rebuilt from release 1.2's commit. A first build at `e6301fb`, laid out at 1.000 ns, was not signed off (the locked bench's `payload` run) and is superseded | `runs/release-1.3.rst`, `runs/signoff-8.rst`, `runs/place-1ghz.rst` |
+| 1.3 | `7a34357` | the 1.0 GHz grade `crx_ingress_1ghz` beside the 900 MHz block, from one RTL (release 1.2's patch folded into `rtl/`), signed off at 0.999 ns; spare cells; counter wrap bench; the 900 MHz block rebuilt from release 1.2's commit. A first build at `e6301fb`, laid out at 1.000 ns, was not signed off (the locked bench's `payload` run) and is superseded | `runs/release-1.3.rst`, `runs/signoff-8.rst`, `runs/place-1ghz.rst` |
 
 Each release builds from a checkout of its own commit with `make release`,
 which rebuilds the layouts, runs the release sign-off of each level, the
@@ -116,7 +116,9 @@ testbench on the grade, synthesizes `rtl/` for the grade, proves the
 netlist equal to it, runs the grade's flow through global placement with
 its floorplan check, proves the placed netlist equal to the RTL, runs the
 early constraint check on the grade's placed layout and on the 900 MHz
-block's netlist (synthesized in release 1.2's worktree). It took 22 minutes on a clean clone of commit `48426df` with 4 jobs beside another run (9 passed, 0 failed; the grade's bench run OPEN on its pending payload run).
+block's netlist (synthesized in release 1.2's worktree). It took 24 minutes on a clean clone of commit `7a34357` with an empty
+home folder and 4 jobs, beside the release run (9 passed, 0 failed; the
+grade's bench 16 of 16 runs at 0.999 ns).
 
 | Target | What it does |
 |---|---|
