@@ -28,13 +28,13 @@ SYNTH_THREADS ?= 4
 SLVT_MAX_PCT ?= 25
 SYNTH_TOOL_FILES := tools/tools.mk tools/synth.tcl
 
-# one synthesis run: folder, stamp, RTL files
+# one synthesis run: folder, stamp, RTL files, and the functional SDC if not the level's
 define synth_run
 $(1)/$(TOP).synth.v: $(2)
 	rm -rf $(1)
 	mkdir -p $(1)
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_THREADS=$(SYNTH_THREADS) SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
-	  $(GATESYN) tools/synth.tcl $(TOP) $(1) $(SDC_FUNC) $(3) >$(1)/synth.log 2>&1 \
+	  $(GATESYN) tools/synth.tcl $(TOP) $(1) $(if $(4),$(4),$(SDC_FUNC)) $(3) >$(1)/synth.log 2>&1 \
 	  || { tail -n 20 $(1)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|SEQ-011|PROOF-001' $(1)/synth.log
 	cat $(1)/cell_classes.txt
