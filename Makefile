@@ -12,7 +12,8 @@ SDC_FUNC := constraints/$(GRADE).func.sdc
 SDC_SHIFT := constraints/$(GRADE).shift.sdc
 
 FLOW_DIR ?= build/flow
-BLOCK_DIR := build/flow
+# the layout that is signed off and handed over: the ECO's
+BLOCK_DIR := build/eco/flow
 
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
@@ -39,6 +40,50 @@ $(STAMP_DIR)/synth.sha256: design.json $(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FIL
 
 $(STAMP_DIR)/bench.sha256: design.json $(CONFIG) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(wildcard tests/cases/*) FORCE
 	$(call content_stamp,)
+
+# Release 1.4 changes the grade's function as an ECO. The frozen RTL and
+# testbench stay as they are; the change is a patch on copies of them.
+ECO_DESIGN := design_1ghz_eco.json
+ECO_SOURCE_DIR := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+eco_field = $(shell python3 -c 'import json; design = json.load(open("$(ECO_DESIGN)")); print(" ".join($(1)))')
+ECO_RTL_FILES := $(call eco_field,design["files"])
+ECO_BENCH_FILES := $(call eco_field,design["bench"]["files"])
+ECO_SDC_FUNC := constraints/$(GRADE)_eco.func.sdc
+ECO_SDC_SHIFT := constraints/$(GRADE)_eco.shift.sdc
+
+$(STAMP_DIR)/eco_source.sha256: $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) FORCE
+	$(call content_stamp,)
+
+$(ECO_SOURCE_DIR)/source.ok: $(STAMP_DIR)/eco_source.sha256
+	rm -rf $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb
+	mkdir -p $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb
+	cp $(RTL_FILES) $(ECO_SOURCE_DIR)/rtl/
+	cp $(BENCH_FILES) $(ECO_SOURCE_DIR)/tb/
+	for patch in $(ECO_PATCHES); do \
+	  patch --quiet --forward -p1 -d $(ECO_SOURCE_DIR) <$$patch || { echo "$$patch does not apply" >&2; exit 1; }; \
+	done
+	touch $@
+
+$(ECO_RTL_FILES) $(ECO_BENCH_FILES): $(ECO_SOURCE_DIR)/source.ok
+	@test -s $@
+
+.PHONY: eco-source eco-synth eco-equiv
+eco-source: $(ECO_SOURCE_DIR)/source.ok
+
+# the reference: the patched RTL synthesized at the grade's period
+ECO_SYNTH_DIR := build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).synth.v
+
+$(STAMP_DIR)/eco_synth.sha256: $(ECO_DESIGN) $(ECO_RTL_FILES) $(ECO_SDC_FUNC) $(SYNTH_TOOL_FILES) FORCE
+	$(call content_stamp,$(SYNTH_VT) $(SLVT_MAX_PCT))
+
+$(eval $(call synth_run,$(ECO_SYNTH_DIR),$(STAMP_DIR)/eco_synth.sha256,$(ECO_RTL_FILES),$(ECO_SDC_FUNC)))
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+eco-equiv: $(ECO_SYNTH_NETLIST)
+	$(MAKE) equiv EQ_NAME=eco EQ_NETLIST=$(ECO_SYNTH_NETLIST) EQ_SYNTH_DIR=$(ECO_SYNTH_DIR) EQ_RTL_FILES='$(ECO_RTL_FILES)'
 
 $(STAMP_DIR)/early-$(basename $(notdir $(EARLY_CONFIG))).sha256: $(EARLY_CONFIG) $(wildcard constraints/*.sdc) $(EARLY_INPUT) FORCE
 	$(call content_stamp,$(EARLY_CONFIG) $(EARLY_INPUT))
@@ -119,6 +164,8 @@ place:
 	@echo "place: flow/flow.mk is missing" >&2
 	@exit 1
 endif
+include flow/eco.mk
+include tools/eco_check.mk
 include flow/views.mk
 
 # checks of the project's own
@@ -130,7 +177,7 @@ include verif/verif.mk
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-signoff: release-900 final
+signoff: release-900 eco eco-check
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(GRADE) || status=1; \
@@ -151,10 +198,10 @@ level-checks-900:
 level-checks:
 	status=0; \
 	$(MAKE) --no-print-directory own-checks LEVEL=$(GRADE) CHECKS_DEF=$(BLOCK_DIR)/final.def \
-	  SCAN_CHAINS=$(BLOCK_DIR)/scan_chains.txt BENCH_REPORT_DIR=build/signoff/$(GRADE) || status=1; \
+	  SCAN_CHAINS=$(BLOCK_DIR)/scan_chains.txt BENCH_REPORT_DIR=build/signoff/$(GRADE) RTL_FILES='$(ECO_RTL_FILES)' || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-report FLOW_DIR=$(BLOCK_DIR) || status=1; \
-	$(MAKE) --no-print-directory bench-exact-period || { \
+	$(MAKE) --no-print-directory bench-exact-period RTL_FILES='$(ECO_RTL_FILES)' BENCH_FILES='$(ECO_BENCH_FILES)' || { \
 	  if grep -q '^bench-exact-period ' signoff/pending; then \
 	    echo "level-checks: bench-exact-period failed, a listed miss in signoff/pending"; \
 	  else status=1; fi; }; \
@@ -163,7 +210,7 @@ level-checks:
 .PHONY: level-checks level-checks-900 bench-1ghz early-900
 
 # continuous integration: every step runs, and the summary line counts them
-CI_STEPS := cases bench-mutants bench-1ghz synth equiv place equiv-placed early-placed early-900
+CI_STEPS := cases bench-mutants bench-1ghz synth equiv place equiv-placed early-placed early-900 eco-synth eco-equiv
 CI_JOBS ?= 8
 
 cases:
@@ -171,14 +218,13 @@ cases:
 	python3 model/crx_model.py --check tests/cases
 	python3 model/crx_model.py --bandwidth tests/cases
 
-# Coverage and mutants run on the 900 MHz level, of the same RTL, to keep
-# CI short; the grade's bench runs on its own, and the whole sign-off runs
-# the grade's coverage and mutants at its 0.999 ns.
+# bench, coverage and mutants of each level: release 1.2's RTL for the
+# 900 MHz block, the patched RTL and testbench at 1.000 ns for the grade
 bench-mutants:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
 
-bench-1ghz:
-	signoff run $(CONFIG) --only lock,design,bench -j $(CI_JOBS) --out build/signoff/ci-1ghz
+bench-1ghz: eco-source
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci-1ghz
 
 early-placed: place
 	$(MAKE) early EARLY_INPUT=$(FLOW_DIR)/placed.def

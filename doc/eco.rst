@@ -1,5 +1,145 @@
+ECOs
+====
+
+Metal-only ECO of the grade (release 1.4)
+-----------------------------------------
+
+Release 1.4 adds ``CTRL.DROP_TD`` (specification, TLP header) to the
+1.0 GHz grade as a metal-only ECO on release 1.3's routed layout of the
+grade (commit ``7a34357``). The patch is made of spare cells already
+placed: no cell is added, removed, moved or resized, fill included, and
+only the nets whose connections change are routed again, on M1 to M7. The
+900 MHz block stays release 1.2.
+
+Inputs
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Source
+   * - Base layout
+     - ``build/flow/final.odb`` and ``final.def``, rebuilt by the frozen
+       flow from ``rtl/``, ``design_1ghz.json`` and the grade's constraints
+       at 0.999 ns. The build stops unless the routed DEF has release 1.3's
+       SHA-256 digest (``ECO_BASE_DIGEST`` in ``flow/eco.mk``).
+   * - Patched RTL and testbench
+     - ``rtl/`` and ``tb/crx_ingress_tb.sv`` with ``eco/*.patch`` applied,
+       in ``build/eco/rtl`` and ``build/eco/tb``
+   * - Reference netlist
+     - the patched RTL synthesized by the unchanged synthesis script with
+       ``constraints/crx_ingress_1ghz_eco.func.sdc`` (1.000 ns)
+   * - Patch
+     - ``eco/drop_td_netlist.txt``: the new cells by spare type and the
+       nets of the base netlist that they join
+
+Patch at named nets
+~~~~~~~~~~~~~~~~~~~
+
+The RTL difference is one register, one bit of the ``CTRL`` read value and
+one term of the header match. Each is written at nets of the base netlist
+that carry the RTL signal it needs, found by tracing the cones of
+``cfg_enable``'s register, of the header match and of the read data. The
+proof that the ECO's netlist equals the reference netlist (``make
+eco-check``) is what holds each choice; no net was chosen by simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Base net
+     - Spare cells
+   * - ``cfg_drop_td`` loaded by the ``CTRL`` write strobe, reset by
+       ``logic_reset``
+     - ``_029016_`` (strobe or reset, the load select of ``cfg_enable``),
+       ``_006879_`` (``write_data[1]`` inverted), ``net3596``
+       (``logic_reset``)
+     - SDFH flip-flop: its scan multiplexer is the load multiplexer
+       (``SE`` the select, ``SI`` the new value, ``D`` the held value);
+       NOR2 for the new value, INV for the held value
+   * - ``header_match`` and not (TD and ``DROP_TD`` and not EP)
+     - ``_020480_`` (an AND of header-match terms, ``cfg_enable`` among
+       them, whose only load is ``_053217_/C``), ``_033129_``
+       (``head_data[23]``), ``_020389_`` (``head_data[22]``)
+     - NOR2 (EP clear and ``DROP_TD``), INV, AOI21 into ``_053217_/C``
+   * - ``CTRL`` read value bit 1
+     - ``_029014_`` (address is not ``CTRL``), ``_037494_`` (read value
+       bit 1 inverted)
+     - OAI21 into the ``D`` of ``reg_read_data[1]``
+
+TD and EP are read after the ``held_valid`` select, at the head of the
+receiver's two-entry buffer. The match term joins after the AND5 of the
+match rather than at ``cfg_enable``'s own input: at 1.000 ns the head's TD
+arrives 548 ps into the cycle and that input is required by 610 ps, while
+the AND5's output is required by 690 ps (release 1.3's routed timing with
+sign-off's parasitics at SS). The new register is a spare flip-flop
+already clocked by the tree. It is outside the scan chains, the one
+register that scan does not reach, and its ``SE`` pin serves the function,
+not scan.
+
+Spare choice
+~~~~~~~~~~~~
+
+``flow/eco_slack.tcl`` reads the setup slack and arrival of every joined
+net, and the required time of every moved pin, on the base layout at SS
+at 1.000 ns. ``scripts/eco_spares.py`` checks the budget by type, then
+puts each cell on the nearest free spare of its type, distance weighted
+four times where the join's margin (required time less arrival, less a
+nominal 30 ps a new cell) is under 150 ps. It writes the database edits,
+the list of patch nets, the spare list with the cell that each used spare
+now is, and the budget by type and cluster.
+
+Layout steps
+~~~~~~~~~~~~
+
+1. ``flow/eco.tcl`` applies the edits to the base database, fails if any
+   cell changed its master or place, removes the wires of the patch nets
+   and writes ``eco_netlist.def``. The patch nets are the new nets, the
+   named nets that gain or lose a pin, and the spares' tie nets.
+2. ``flow/eco_route.tcl`` reads that DEF in a scratch session, turns every
+   other net's wires and vias into special wiring of the same shapes, and
+   routes the patch nets with global and detailed routing on the signal
+   layers (M2 to M7 with pin access on M1). It fails on any routing
+   violation.
+3. ``scripts/eco_splice.py`` puts the patch nets' wiring from the scratch
+   DEF into ``eco_netlist.def``. It fails unless every section but
+   ``NETS`` equals the base DEF and every other net's entry is the base's
+   own, byte for byte.
+4. ``flow/eco_finish.tcl`` writes the database and netlist and times both
+   modes at both corners on extracted wires, with the worst setup and hold
+   path through each new cell. Nothing is sized, and the clock ECO stage
+   does not run.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+   * - Base digest
+     - the base layout is release 1.3's routed DEF of the grade
+   * - ``make eco-check``
+     - the ECO's netlist equals the reference netlist, strict, register
+       by register, with scan held off and the used spare flip-flop named
+       as ``cfg_drop_td`` in the checked copy
+   * - Splice
+     - only the patch nets differ from the base DEF
+   * - ``frozen`` (sign-off)
+     - base layers, ports, pins, pin order, outline and clock tree of the
+       base, and its M8, M9, V7, V8 and V9 shapes
+   * - ``equiv`` and ``rtl`` (sign-off)
+     - the final netlist against the reference netlist and the patched RTL
+   * - ``bench``, ``faults``, ``coverage``, ``mutants`` (sign-off)
+     - the patched testbench at exactly 1.000 ns, the planted faults in
+       the new logic
+   * - Timing, drop, DRC, LVS and the rest
+     - the limits of release 1.3, with the grade at 1.000 ns
+
 ECO of release 1.2
-==================
+------------------
 
 Release 1.2 adds the poisoned-TLP rule of the specification (TLP header)
 and the counter ``TLP_POISONED`` at 0x044 to the routed layout of release
@@ -17,7 +157,7 @@ build stops unless the ECO's routed DEF has the digest that release 1.2's
 run record gives.
 
 Inputs
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +181,7 @@ Inputs
        inputs
 
 Netlist change
---------------
+~~~~~~~~~~~~~~
 
 Synthesis maps the whole design again, so the new netlist's gates differ
 from those of release 1.1 far from the change, and a match of the two
@@ -73,7 +213,7 @@ patched netlist equal to the new netlist. The cones are the new netlist's
 own, so no input is mended by a guess of its function.
 
 Layout steps
-------------
+~~~~~~~~~~~~
 
 ``flow/eco.tcl`` runs on the base database:
 
@@ -101,7 +241,7 @@ Layout steps
    ``scan_out`` into ``scan_chains.txt`` for the scan shift simulation.
 
 Checks
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -198,7 +198,13 @@ accepted as follows:
    * - first beat does not match, or the ingress is disabled
      - whole TLP dropped
      - ``TLP_DROPPED``
-   * - first beat matches, EP set, ingress enabled
+   * - first beat matches, EP clear, TD (``tlp_data[23]``) set, ingress
+       enabled, ``DROP_TD`` set (1.0 GHz grade)
+     - whole TLP dropped, and none of its messages or payloads leave on the
+       east channels
+     - ``TLP_DROPPED``
+   * - first beat matches, EP set, ingress enabled, whatever TD and
+       ``DROP_TD``
      - whole TLP dropped, and none of its messages or payloads leave on the
        east channels
      - ``TLP_POISONED``
@@ -338,7 +344,8 @@ read-only register is ignored with an OKAY response.
      - core
      - RW
      - 0x1
-     - [0] ``ENABLE``
+     - [0] ``ENABLE``, [1] ``DROP_TD`` (1.0 GHz grade only; 0 on the 900 MHz
+       block, where writes to it are ignored)
    * - 0x008
      - ``MATCH``
      - core
@@ -380,7 +387,8 @@ read-only register is ignored with an OKAY response.
      - core
      - counter
      - 0
-     - TLPs dropped for a mismatch or while disabled
+     - TLPs dropped for a mismatch or while disabled, and on the 1.0 GHz
+       grade matching TLPs with TD set and EP clear while ``DROP_TD`` is set
    * - 0x028
      - ``TLP_MALFORMED``
      - core

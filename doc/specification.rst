@@ -325,7 +325,8 @@ first beat. The header fields that concern the ingress are:
      - 0, or a matching TLP is dropped and counted in ``TLP_POISONED``
    * - TD (TLP digest)
      - ``tlp_data[23]``
-     - any, not read
+     - any while ``CTRL.DROP_TD`` is clear; with it set, 0, or a matching
+       TLP with EP clear is dropped and counted in ``TLP_DROPPED``
    * - Message code
      - ``tlp_data[63:56]``
      - the ``MATCH`` register's code, ``8'h7F`` after reset
@@ -344,7 +345,7 @@ ingress is disabled, is counted in ``TLP_DROPPED`` whatever its EP bit.
 
 The transaction layer west of the ingress must check and remove any TLP
 digest (the ECRC of the PCI Express Base Specification, ECRC Rules) before
-the TLP reaches ``tlp_data``, so TD is not read. A digest left on a TLP
+the TLP reaches ``tlp_data``. With ``CTRL.DROP_TD`` clear, TD is not read. A digest left on a TLP
 counts as a dword beyond its Length, and the TLP then counts in
 ``TLP_MALFORMED`` while its messages are delivered up to its end. Where
 the digest completes the last qword (an odd Length), that qword is parsed
@@ -352,6 +353,22 @@ as message data.
 
 Like the other header fields, EP is read from ``tlp_data`` whatever
 ``tlp_dw_valid`` says.
+
+The 1.0 GHz grade (release 1.4 on) has a second control bit, ``DROP_TD``
+(``CTRL[1]``, reset 0), for a system that cannot trust a digest it did
+not check. Where it is set, the transaction layer must clear TD on every
+TLP whose digest it checked and removed, so that TD set marks a TLP whose
+digest was not checked. While the bit is set, a TLP that would be accepted
+(it matches, the ingress is enabled, EP is clear) but has TD set is
+treated as a mismatch: it is dropped whole, counted once in
+``TLP_DROPPED``, and none of its messages or payloads reach the parser. EP
+set wins, so a matching TLP with both bits set counts once in
+``TLP_POISONED``. The bit tests TD, not the presence of a digest: a TLP
+with TD set and exactly Length dwords is dropped too. Like ``ENABLE``, the
+bit is read at a TLP's first beat, so a write takes effect at the next TLP
+boundary and never splits a TLP. TD is taken from the same first beat as
+the other header fields. The 900 MHz block (release 1.2) has no such bit:
+it reads ``CTRL[1]`` as 0 and ignores writes to it.
 
 The TLP's payload starts at byte 16 of its first beat and is a sequence of
 qwords that hold coherence messages. On every beat the valid dwords must be

@@ -97,7 +97,7 @@ $(VIEWS_CHECKS)/spef.txt: $(VIEW_SPEF) scripts/views_check.py scripts/pin_table.
 	mv $@.new $@
 
 # timing models, one session a mode and corner, from the mode's SDC without drivers
-$(VIEW_MODEL_SDCS): $(VIEWS_DIR)/$(VIEW_NAME).%.model.sdc: constraints/$(VIEW_NAME).%.sdc scripts/views_sdc.py
+$(VIEW_MODEL_SDCS): $(VIEWS_DIR)/$(VIEW_NAME).%.model.sdc: constraints/$(VIEW_NAME)_eco.%.sdc scripts/views_sdc.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/views_sdc.py $< $@
 
@@ -124,7 +124,7 @@ $(VIEWS_CHECKS)/liberty_%.txt: $(VIEWS_LOGS)/liberty_read.log $(VIEWS_DEF) scrip
 	mv $@.new $@
 
 # each mode's constraints with clocks propagated, read back in a fresh session
-$(VIEW_SDCS): $(VIEWS_DIR)/$(VIEW_NAME).%.sdc: constraints/$(VIEW_NAME).%.sdc $(VIEWS_SOURCE) $(VIEW_SPEF) \
+$(VIEW_SDCS): $(VIEWS_DIR)/$(VIEW_NAME).%.sdc: constraints/$(VIEW_NAME)_eco.%.sdc $(VIEWS_SOURCE) $(VIEW_SPEF) \
   flow/views_sdc.tcl flow/views_sdc_check.tcl flow/views_load.tcl $(VIEWS_COMMON)
 	$(call view_session,flow/views_sdc.tcl,sdc_$*,VIEW_SPEF=$(VIEW_SPEF) VIEW_MODE_SDC=$< VIEW_SDC=$@.new)
 	$(call view_session,flow/views_sdc_check.tcl,sdc_$*_read,VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$@.new)
@@ -144,7 +144,7 @@ HANDOFF_DIR = build/handoff/$(VIEW_NAME)
 HANDOFF_SIGNOFF ?= build/signoff/$(VIEW_NAME)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_IR := ir/*.log
-HANDOFF_EXTRA := --spares $(BLOCK_DIR)/reports/spares.txt
+HANDOFF_EXTRA := --spares $(ECO_REPORTS)/spares.txt
 
 # The bus-plan check runs whatever its outcome, and its exit status goes
 # into the manifest.
@@ -184,14 +184,14 @@ lef-compare: $(VIEW_LEF) release-900-views
 # Release: from a checkout without changes, both levels are rebuilt from
 # nothing, then the release sign-off of each, the own checks, the views,
 # the abstract comparison and the hand-off run, each whatever the others gave.
-RELEASE_CLEAN := $(SYNTH_DIR) $(STAMP_DIR) $(FLOW_DIR) $(RELEASE_900_DIR) build/views build/handoff build/signoff build/checks
+RELEASE_CLEAN := $(SYNTH_DIR) $(STAMP_DIR) $(FLOW_DIR) build/eco $(RELEASE_900_DIR) build/views build/handoff build/signoff build/checks
 
 release:
 	@test -z "$$(git status --porcelain)" \
 	  || { git status --short >&2; echo "release: the checkout has changes, so the release would match no commit" >&2; exit 1; }
 	rm -rf $(RELEASE_CLEAN)
 	git worktree prune
-	$(MAKE) --no-print-directory release-900 final
+	$(MAKE) --no-print-directory release-900 eco eco-check
 	status=0; \
 	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || status=1; \
 	signoff run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/$(GRADE) || status=1; \

@@ -1,16 +1,19 @@
 include = "signoff/crx_ingress_1ghz.limits.toml"
-design = "design_1ghz.json"
+design = "design_1ghz_eco.json"
 
-# the 1.0 GHz grade, built by this checkout's flow
+# Release 1.4 of the grade is a metal-only ECO on release 1.3's routed
+# layout, which this checkout's flow rebuilds: the netlist of the patched
+# RTL is the reference, and the layout is the ECO's, on spare cells.
 [files]
-synth = "build/synth/crx_ingress.synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/eco/synth/crx_ingress.synth.v"
+def = "build/eco/flow/final.def"
+gds = "build/eco/flow/final.gds"
 
 [frozen]
-start = "build/release-1.2/build/eco/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade takes the place of the 900 MHz block at a top, so its ports, pin shapes, pin order and outline are those of release 1.2's routed layout"
+start = "build/flow/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8", "V9"]
+reason = "release 1.3's routed layout of the grade: the ECO joins spare cells already placed, adds, removes, moves and resizes no cell, fill included, and routes its nets on M1 to M7, so the supply layers M8 and M9 and their vias stay as they are"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -22,11 +25,11 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/crx_ingress_1ghz.func.sdc"]
+sdc = ["constraints/crx_ingress_1ghz_eco.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/crx_ingress_1ghz.shift.sdc"]
+sdc = ["constraints/crx_ingress_1ghz_eco.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -67,6 +70,6 @@ reason = "held while the acknowledge is high and loaded on the synchronized ackn
 
 [[extra_bench]]
 top = "crx_test_clock_tb"
-files = ["tb/crx_ingress_tb.sv", "verif/crx_test_clock_tb.sv"]
+files = ["build/eco/tb/crx_ingress_tb.sv", "verif/crx_test_clock_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=payload"]
