@@ -17,8 +17,16 @@ against the requirements and release 1.2's records, by reading and
 arithmetic, which gave D1 to D3. The grade's own plan (the specification's
 section on speed grades) was then reviewed from the requirements, the
 specification and the interface description only, with no flow run, which
-gave D4 to D8. Each fault is fixed in the specification or the plan, and each row names the
-testbench run or flow run that covers it.
+gave D4 to D8. The plan of release 1.4 (``DROP_TD`` as a metal-only ECO of
+the grade) was read against the requirements, the specification, the RTL
+of the receiver and register bridge and the records of releases 1.2 and
+1.3, by reading and arithmetic, which gave K1 to K5. The ECO's own plan
+(the specification's and interface description's rules for the bit, the
+ECO section of ``doc/eco.rst`` and both patches) was then reviewed from
+the requirements and that plan only, with no flow run, which gave R1 to
+R5. Each fault is fixed in the specification or the plan, or its reason
+for no fix is given, and each row names the testbench run or flow run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -443,3 +451,109 @@ testbench run or flow run that covers it.
        generated cases.
      - ``python3 model/crx_model.py --bandwidth``, specification section
        Speed grades
+   * - K1
+     - high
+     - Release 1.2's patch method (the changed registers' fan-in cones) gave
+       715 gates for a term on the same start decision, and the die holds
+       429 combinational spares of seven types. A single cut chosen by
+       random patterns had passed 4,096 patterns and was still wrong.
+     - The patch is written at named nets of the base netlist, from the RTL
+       difference (``eco/drop_td_netlist.txt``): 6 combinational spares and
+       one flip-flop, budgeted by type and cluster before routing, and
+       proved by the equivalence checker.
+     - ``make eco-check`` (strict, register by register), sign-off
+       ``equiv`` and ``rtl`` of the grade, the budget in the ECO record
+   * - K2
+     - high
+     - TD taken from ``tlp_data[23]`` judges a one-beat TLP at the head by
+       the TD of the beat on the pins, and starts 390 ps into the cycle.
+     - TD and EP are read at the head, after the ``held_valid`` select
+       (``_033129_``, ``_020389_``), and the term joins the match after its
+       AND5, where release 1.3's routed timing at 1.000 ns leaves 142 ps
+       against 62 at ``cfg_enable``'s input.
+     - bench run ``drop_td`` (back-to-back one-beat TLPs with alternating
+       TD, also with a beat held in the buffer) and the planted fault
+       ``drop_td_pin_td``; sign-off ``slack``, new paths in the ECO record
+   * - K3
+     - medium
+     - The router moves neighbours and clock trunks when an ECO routes, and
+       with nothing to size a moved wire can take hold at FF, the
+       port-register skew or the receiver's class.
+     - The patch nets are routed in a scratch session with every other net
+       held as special wiring, and spliced into the DEF; the splice fails
+       unless every other net's entry is the base's, byte for byte.
+     - the splice check (seen failing on a wrong base and on a short net
+       list), sign-off ``frozen`` (nets rerouted equal to the patch nets),
+       sign-off ``slack`` and ``clocks``
+   * - K4
+     - medium
+     - With TD "any, not read", a transaction layer that removes a checked
+       digest and leaves TD set has every TLP dropped once ``DROP_TD`` is
+       set.
+     - The specification (TLP header) and integration notes require the
+       transaction layer to clear TD on every TLP whose digest it checked
+       and removed, where ``DROP_TD`` is set; the bit tests TD, not a
+       digest.
+     - bench run ``drop_td``: TD set with exactly Length dwords, accepted
+       with the bit clear and dropped with it set
+   * - K5
+     - medium
+     - One design description and one ``func`` SDC served the base at
+       0.999 ns and the sign-off, so either the base lost its digest or the
+       grade was never judged at 1.000 ns with the mended bench.
+     - The base keeps ``design_1ghz.json`` and its SDCs at 0.999 ns; the
+       ECO has ``design_1ghz_eco.json`` and SDCs of both modes at exactly
+       1.000 ns naming the patched RTL and testbench copies.
+     - base digest check in ``flow/eco.mk``; sign-off ``sdc`` and ``bench``
+       of the grade at 1.000 ns; ``make bench-exact-period``
+   * - R1
+     - high
+     - Joining after the AND5 puts two new cells (INV, AOI21) in series on
+       the header-match path, whose slack the plan did not give; at a
+       nominal 30 ps a cell the margin could vanish.
+     - The ECO stage now times the worst setup and hold path through every
+       new cell in both modes at both corners and fails on a negative
+       slack. The match path through the new cells was measured (the ECO
+       record gives each figure). The join at ``cfg_enable``'s input was
+       set aside, since TD would have 62 ps there before wires.
+     - ``eco_paths.rpt`` of the ECO stage, sign-off ``slack`` at SS
+   * - R2
+     - medium
+     - The new register is outside the scan chains, loads arbitrary values
+       in shift, and is an unknown source at capture, so the bit and the
+       term it drives are not covered by scan test.
+     - No change: the register sits on a spare flip-flop whose ``SE`` is
+       its load select, so that the chains and their lengths stay those of
+       release 1.3. It is listed as the one register that scan does not
+       reach, and the integration notes tell a pattern generator to treat
+       it as an unknown source at ``reg_read_data[1]`` and the match.
+     - scan shift simulation through every chain at release 1.3's lengths;
+       listed in the integration notes and README
+   * - R3
+     - medium
+     - The interface's ``TLP_ACCEPTED`` rule (match, EP clear, enabled) and
+       its row for fewer than four valid dwords (accepted and malformed)
+       contradicted a TLP dropped for TD.
+     - The rule names TD clear under ``DROP_TD``; a row gives a TD drop
+       with fewer than four valid dwords (``TLP_DROPPED`` alone); TD is
+       read whatever ``tlp_dw_valid`` says.
+     - bench run ``drop_td``: TD drops with fewer than four valid dwords,
+       every counter checked
+   * - R4
+     - medium
+     - A core reset alone clears ``DROP_TD``, and the first TLP after it
+       with TD set is accepted with nothing to tell software.
+     - The specification (Resets, Core domain) and integration notes say
+       that a core reset clears the bit like every core register, and that
+       a system that depends on it writes ``CTRL`` again before traffic
+       resumes; a fabric reset leaves it.
+     - bench run ``drop_td``: reset value after a core reset alone, kept by
+       a fabric reset alone, and a TD TLP right after a core reset
+   * - R5
+     - low
+     - The used spare keeps its instance name, so a sign-off equivalence
+       that pairs registers by name might find ``cfg_drop_td`` unpaired.
+     - No change: the sign-off's ``equiv`` and ``rtl`` pair the renamed
+       register on their own; only the project's ``make eco-check`` names
+       it in its checked copy.
+     - sign-off ``equiv`` and ``rtl`` of the grade on the netlist as built

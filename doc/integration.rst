@@ -37,6 +37,19 @@ West input and Registers. The change is an ECO on the layout of release
 1.1. It changes no pin, port, timing view or supply, so the outline, pins,
 M9 straps and timing budgets below hold for both releases.
 
+Release 1.4 adds ``CTRL.DROP_TD`` to the grade alone, as a metal-only ECO
+on release 1.3's layout of the grade, made of its spare cells. Where the
+bit is set, the transaction layer must clear TD on every TLP whose digest
+it checked and removed: TD set then marks a TLP whose digest was not
+checked, and the grade drops it and counts it in ``TLP_DROPPED``. A
+transaction layer that leaves TD set after removing a checked digest must
+not be paired with ``DROP_TD`` set, or every such TLP is dropped. A core
+reset clears the bit (``CTRL`` reads 0x1 after it), so a system that
+depends on it writes ``CTRL`` again before traffic resumes. The 900 MHz
+block reads ``CTRL[1]`` as 0 and ignores writes to it, so software that
+runs on both grades must not rely on the bit where the 900 MHz block is
+placed, and reads back ``CTRL`` to tell them apart.
+
 Speed grades
 ------------
 
@@ -48,16 +61,23 @@ Speed grades
      - ``crx_ingress_1ghz``
    * - ``core_clk`` in ``func``
      - 900 MHz (1.111 ns)
-     - 1.0 GHz (1.000 ns), signed off at 0.999 ns
+     - 1.0 GHz (1.000 ns)
    * - layout
      - release 1.2's, rebuilt from commit ``5f14b4d``
-     - its own, from the same RTL and floorplan plan
+     - release 1.3's (its own, from the same RTL and floorplan plan, rebuilt
+       at the head), with release 1.4's metal-only ECO
+   * - function
+     - release 1.2's
+     - release 1.2's and ``CTRL.DROP_TD``
    * - views
      - ``crx_ingress.*``
      - ``crx_ingress_1ghz.*``, holding the cell ``crx_ingress``
    * - spare cells
      - none
-     - 468, listed in the hand-off
+     - 468, of which 7 are used by release 1.4, listed in the hand-off
+   * - registers outside the scan chains
+     - none
+     - ``DROP_TD`` (a spare flip-flop)
 
 Everything else is common: the function and every cycle count at the pins,
 ``fab_clk`` at 500 MHz, scan shift at 100 MHz, the port budgets in ps, the
@@ -70,13 +90,21 @@ the grade's core clock, so that the 16-cycle retire round trip holds. A
 top that changes grade swaps the views and its clock constraints, and
 balances its tree to the grade's insertion delays below.
 
-The grade's constraints, timing models and sign-off are at a core period
-of 0.999 ns, 1 ps inside 1.000 ns, because the testbench's ``payload`` run
-cannot complete at exactly 1.000 ns against the 2.000 ns fabric clock (the
-specification gives the cause under Speed grades). A top constrains the
-grade at 1.000 ns; the slack of the block's internal paths is then 1 ps
-more than its sign-off shows, and its timing models' arcs do not depend on
-the period.
+Release 1.3 signed the grade off at 0.999 ns, because the locked
+testbench's ``payload`` run could not complete at exactly 1.000 ns against
+the 2.000 ns fabric clock. Release 1.4's testbench copy mends that run, and
+the grade's ECO layout, constraints, timing models and sign-off are at
+exactly 1.000 ns. The base layout is still built at 0.999 ns, so that it
+keeps release 1.3's digest.
+
+``DROP_TD`` sits on a spare flip-flop that is in no scan chain: its ``SE``
+pin is its load select. Scan therefore does not reach it. In shift it
+loads whatever the write strobe and ``write_data[1]`` carry, so at capture
+its value is unknown to a pattern generator, which must treat it as an
+unknown source. It reaches ``reg_read_data[1]`` (only while the address
+register holds ``CTRL``) and the header match (only with TD set and EP
+clear at the head of the receiver's buffer). The chains are those of
+release 1.3, with the same lengths.
 
 The grade carries spare cells for a metal-only ECO. The flow's spare stage
 (``flow/spares.tcl``) adds them after placement and before the clock tree:
@@ -90,6 +118,9 @@ inverters on the select serves as one) and one ``SDFHx1``, all LVT. Every
 input is tied low by two ``TIELOx1`` cells a cluster (16 inputs a cell at
 most), and every output is open. The flip-flop is clocked by ``core_clk``
 as a sink of the tree, with D, SI and SE tied low, and is in no scan chain.
+Release 1.4 uses seven of them (one flip-flop, two inverters, two NOR2, one
+AOI21, one OAI21 in clusters 10 and 21); the hand-off's spare list marks
+each used spare with the patch cell it now is, and the rest as free.
 The combinational spares and the tie cells are kept from repair. The cells
 are named ``spare_NN_ROLE_K`` and their tie nets ``spare_NN_tieK_net``.
 ``views/spare_cells.txt`` in the hand-off lists each with its master, place

@@ -239,6 +239,10 @@ accepted as follows:
    * - matching first beat with EP set and fewer than four valid dwords
      - whole TLP dropped
      - ``TLP_POISONED``
+   * - matching first beat with EP clear, TD set and fewer than four valid
+       dwords, ``DROP_TD`` set (1.0 GHz grade)
+     - whole TLP dropped
+     - ``TLP_DROPPED``
    * - poisoned TLP with a beat whose dwords are not valid from lane 0, or not
        all valid on a beat other than the last, or whose dword count differs
        from its Length
@@ -256,7 +260,8 @@ accepted as follows:
 
 A TLP with a single beat has ``tlp_sop`` and ``tlp_eop`` high together.
 ``TLP_ACCEPTED`` counts every TLP whose first beat matches with EP clear
-while the ingress is enabled, so a malformed TLP counts there and in
+while the ingress is enabled (and, on the 1.0 GHz grade while ``DROP_TD``
+is set, with TD clear), so a malformed TLP counts there and in
 ``TLP_MALFORMED``, which counts each TLP at most once. A Length mismatch
 changes only the counter: messages are delivered up to the real end of the
 TLP. A poisoned TLP (a matching first beat with EP set, ingress enabled) is

@@ -363,8 +363,12 @@ digest was not checked. While the bit is set, a TLP that would be accepted
 treated as a mismatch: it is dropped whole, counted once in
 ``TLP_DROPPED``, and none of its messages or payloads reach the parser. EP
 set wins, so a matching TLP with both bits set counts once in
-``TLP_POISONED``. The bit tests TD, not the presence of a digest: a TLP
-with TD set and exactly Length dwords is dropped too. Like ``ENABLE``, the
+``TLP_POISONED``. Such a TLP counts in ``TLP_DROPPED`` alone, never in
+``TLP_ACCEPTED`` or ``TLP_MALFORMED``, also when its first beat has fewer
+than four valid dwords, and the dword pattern and Length checks do not
+apply to it. The bit tests TD, not the presence of a digest: a TLP with
+TD set and exactly Length dwords is dropped too. Like EP, TD is read
+whatever ``tlp_dw_valid`` says. Like ``ENABLE``, the
 bit is read at a TLP's first beat, so a write takes effect at the next TLP
 boundary and never splits a TLP. TD is taken from the same first beat as
 the other header fields. The 900 MHz block (release 1.2) has no such bit:
@@ -735,7 +739,11 @@ the port-facing flip-flops are reset at the first edge that samples
 ``core_rst_n`` low and leave reset at the first edge that samples it high.
 
 A core reset empties the queues, the payload buffer and the hazard table,
-and sets every core register and counter to its reset value. While the core
+and sets every core register and counter to its reset value. ``CTRL``
+then reads 0x1 on both grades, so on the 1.0 GHz grade a core reset clears
+``DROP_TD``. A system that depends on the bit must hold back TLPs whose
+digest was not checked, or write ``CTRL`` again, before traffic resumes
+after a core reset. A fabric reset leaves ``CTRL`` as it is. While the core
 domain is in reset, an AHB access to a core register ends with an ERROR
 response. After reset, beats are dropped without a count until the next
 ``tlp_sop``. ``ce_online`` is low from edge E3 and high again after edge E5.

@@ -31,6 +31,7 @@ report_corner_slacks eco
 # the worst setup and hold path through each cell that the patch joins
 set listing [open $::env(ECO_CELLS)]
 set file [open $reports_dir/eco_paths.rpt w]
+set missed {}
 puts $file "# cell, mode and corner, setup and hold slack in ps of the worst path through its output"
 foreach line [split [string trim [read $listing]] \n] {
   lassign $line name spare
@@ -42,7 +43,11 @@ foreach line [split [string trim [read $listing]] \n] {
       if {[llength $paths] == 0} {
         lappend figures -
       } else {
-        lappend figures [format %.1f [get_property [lindex $paths 0] slack]]
+        set slack [get_property [lindex $paths 0] slack]
+        lappend figures [format %.1f $slack]
+        if {$slack < 0} {
+          lappend missed "$name $scene $min_max"
+        }
       }
     }
     puts $file "$name $spare $scene [join $figures { }]"
@@ -52,4 +57,7 @@ foreach line [split [string trim [read $listing]] \n] {
 }
 close $listing
 close $file
-puts "FLOW eco paths written"
+if {[llength $missed]} {
+  fail "negative slack through the patch: [join $missed {, }]"
+}
+puts "FLOW eco paths written, none negative"

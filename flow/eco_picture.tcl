@@ -44,8 +44,9 @@ set x1 [expr {([tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $marg
 set y1 [expr {([tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $margin) / double($units)}]
 puts [format "FLOW ECO picture: %d cells and %d nets in %.1f %.1f %.1f %.1f um" [llength $boxes] $nets $x0 $y0 $x1 $y1]
 
+# every other wire is left out, so that the patch nets show over the cells
 set options {}
-foreach layer {M8 M9 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
 save_image -area [list $x0 $y0 $x1 $y1] -resolution 0.08 {*}$options $::env(PICTURE_PNG)

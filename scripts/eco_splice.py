@@ -41,8 +41,24 @@ def connections(entry):
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
 
 
-def drop_count(header):
-    return re.sub(r"^NETS \d+ ;\n", "NETS ;\n", header, flags=re.M)
+def shapes_by_layer(entry):
+    """The wiring of a NETS entry as sets of shapes, by the layers that
+    each shape draws on: a wire on its metal, a via on its cut layer and
+    the two metals it joins."""
+    shapes = {}
+    body = entry.split(" + ", 1)[1] if " + " in entry else ""
+    for segment in re.split(r"\b(?:ROUTED|NEW)\s+", body)[1:]:
+        segment = segment.split(" + ")[0].replace(";", " ").strip()
+        words = segment.split()
+        if not words:
+            continue
+        layer = words[0]
+        via = re.search(r"\)\s+(VIA(\d)(\d)\w*)", segment)
+        if via:
+            for name in (f"V{via.group(2)}", f"M{via.group(2)}", f"M{via.group(3)}"):
+                shapes.setdefault(name, set()).add(("via", layer, segment))
+        shapes.setdefault(layer, set()).add(("wire", segment))
+    return shapes
 
 
 def main():
@@ -74,6 +90,7 @@ def main():
 
     entries = dict(patched[2])
     lines = []
+    changed_layers = set()
     for name in patch_nets:
         if name not in entries:
             sys.exit(f"eco_splice: patch net {name} is not in the patched DEF")
@@ -85,6 +102,11 @@ def main():
         pins = len(connections(routed))
         if pins > 1 and "ROUTED" not in routed:
             sys.exit(f"eco_splice: patch net {name} with {pins} pins has no wiring")
+        before = shapes_by_layer(base[2].get(name, ""))
+        after = shapes_by_layer(routed)
+        for layer in set(before) | set(after):
+            if before.get(layer, set()) != after.get(layer, set()):
+                changed_layers.add(layer)
         entries[name] = routed
         layers = sorted(set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", routed)))
         vias = sorted(set(re.findall(r"\)\s+(\w*VIA\w*|V\d\w*)\s", routed)))
@@ -93,8 +115,11 @@ def main():
     header = patched[1]
     text = patched[0] + header + "".join(entries[name] for name in patched[3]) + patched[4]
     open(args.output, "w").write(text)
+    order = sorted(changed_layers, key=lambda layer: (int(layer[1:]), layer[0] == "V"))
+    lines.append(f"# layers whose shapes changed: {' '.join(order)}")
     open(args.report, "w").write("# patch net, pins, layers and vias of its wiring\n" + "\n".join(lines) + "\n")
     print(f"eco_splice: {len(patch_nets)} patch nets spliced; {len(patched[3]) - len(patch_nets)} nets as in the base")
+    print(f"eco_splice: layers whose shapes changed: {' '.join(order)}")
 
 
 if __name__ == "__main__":
