@@ -33,13 +33,14 @@ $(ECO_FLOW_DIR)/base.ok: $(FLOW_DIR)/final.def
 
 eco-base: $(ECO_FLOW_DIR)/base.ok
 
-$(ECO_STAMPS)/slacks.sha256: $(ECO_FLOW_DIR)/base.ok $(FLOW_DIR)/final.odb $(ECO_NETLIST_PATCH) flow/eco_slack.tcl \
+$(ECO_STAMPS)/slacks.sha256: $(ECO_FLOW_DIR)/base.ok $(FLOW_DIR)/final.odb $(ECO_NETLIST_PATCH) flow/eco_slack.tcl flow/eco_tech.tcl \
     $(FLOW_COMMON) $(ECO_SDC_FUNC) FORCE
 	$(call content_stamp,$(PNR))
 
-# setup slack and arrival of each join on the base layout
-$(ECO_FLOW_DIR)/slacks.txt: $(ECO_STAMPS)/slacks.sha256
-	$(call eco_session,flow/eco_slack.tcl,slacks,ECO_BASE=$(FLOW_DIR)/final.odb ECO_PATCH=$(ECO_NETLIST_PATCH) ECO_SLACKS=$@.new)
+# setup slack and arrival of each join on the base layout, and the base's wire values
+$(ECO_FLOW_DIR)/slacks.txt $(ECO_FLOW_DIR)/base_tech_values.txt &: $(ECO_STAMPS)/slacks.sha256
+	$(call eco_session,flow/eco_slack.tcl,slacks,ECO_BASE=$(FLOW_DIR)/final.odb ECO_PATCH=$(ECO_NETLIST_PATCH) \
+	  ECO_SLACKS=$@.new ECO_BASE_TECH=$(ECO_FLOW_DIR)/base_tech_values.txt)
 	mv $@.new $@
 
 # the patch on spare cells: the database edits, the nets they touch, and
@@ -69,10 +70,12 @@ $(ECO_FLOW_DIR)/final.def: $(ECO_FLOW_DIR)/eco_scratch.def scripts/eco_splice.py
 	@sha256sum $@
 
 $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/$(TOP).final.v $(ECO_REPORTS)/eco_paths.rpt &: $(ECO_FLOW_DIR)/final.def \
-    flow/eco_finish.tcl flow/corners.tcl $(FLOW_COMMON) $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT)
+    $(ECO_FLOW_DIR)/base_tech_values.txt flow/eco_finish.tcl flow/eco_tech.tcl flow/corners.tcl $(FLOW_COMMON) \
+    $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT)
 	rm -f $(ECO_REPORTS)/eco_path_detail.rpt
 	grep '^cell ' $(ECO_REPORTS)/spare_budget.txt | cut -d' ' -f2,4 >$(ECO_FLOW_DIR)/patch_cells.txt
-	$(call eco_session,flow/eco_finish.tcl,finish,ECO_CELLS=$(ECO_FLOW_DIR)/patch_cells.txt)
+	$(call eco_session,flow/eco_finish.tcl,finish,ECO_CELLS=$(ECO_FLOW_DIR)/patch_cells.txt \
+	  ECO_BASE_TECH=$(ECO_FLOW_DIR)/base_tech_values.txt)
 
 # the scan chains are those of the base
 $(ECO_FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/scan_chains.txt $(ECO_FLOW_DIR)/base.ok

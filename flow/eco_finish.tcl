@@ -6,10 +6,6 @@ foreach lef $lef_files {
   read_lef $lef
 }
 read_def $results_dir/final.def
-write_db $results_dir/final.odb
-write_verilog -remove_cells $filler_masters $results_dir/$design.final.v
-
-# both modes at both corners on extracted wires
 define_corners slow fast
 foreach lib $::lib_files {
   read_liberty -corner slow $lib
@@ -18,6 +14,22 @@ foreach lib $::fast_lib_files {
   read_liberty -corner fast $lib
 }
 set_thread_count $::flow_threads
+
+# The base database holds the wire values that its stages set, which the
+# LEF lacks, and the timing models are extracted with them: the same are
+# set here, and the stage fails unless every layer then equals the base's.
+source [file join [file dirname [info script]] eco_tech.tcl]
+set_wire_values
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+write_tech_values $results_dir/tech_values.txt
+if {[exec cat $results_dir/tech_values.txt] ne [exec cat $::env(ECO_BASE_TECH)]} {
+  fail "the layers' resistance or capacitance differs from the base database's"
+}
+write_db $results_dir/final.odb
+write_verilog -remove_cells $filler_masters $results_dir/$design.final.v
+
+# both modes at both corners on extracted wires
 set ::clock_tree_built 1
 set_mode func
 read_constraints $func_sdc

@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] load.tcl]
 # extracted wires, so that the spare clusters can be chosen by it.
 read_db $::env(ECO_BASE)
 read_libraries
+source [file join [file dirname [info script]] eco_tech.tcl]
+write_tech_values $::env(ECO_BASE_TECH)
 set ::clock_tree_built 1
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
