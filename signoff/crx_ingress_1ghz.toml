@@ -73,3 +73,20 @@ top = "crx_test_clock_tb"
 files = ["build/eco/tb/crx_ingress_tb.sv", "verif/crx_test_clock_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=payload"]
+
+# faults planted in the logic that release 1.4 adds, each caught by the bench
+[[fault]]
+patch = "tests/faults/drop_td_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drop_td_ep_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drop_td_wrong_counter.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drop_td_pin_td.patch"
+fails = "bench"

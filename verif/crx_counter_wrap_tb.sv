@@ -5,6 +5,7 @@ module crx_counter_wrap_tb;
   localparam int COUNTERS = 10;
   localparam logic [11:0] FIRST_COUNTER = 12'h020;
   localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
 
   localparam int TLP_ACCEPTED = 0;
   localparam int TLP_DROPPED = 1;
@@ -315,6 +316,8 @@ module crx_counter_wrap_tb;
   logic [63:0] tlp_body [$];
   int          tlp_messages [3];
   bit          tlp_reserved;
+  bit          tlp_digest;
+  bit          drop_td = 1'b0;
   logic [39:0] last_line = 40'h00_5A00_0000;
 
   function automatic logic [39:0] fresh_line();
@@ -326,6 +329,7 @@ module crx_counter_wrap_tb;
     tlp_body.delete();
     tlp_messages = '{0, 0, 0};
     tlp_reserved = 1'b0;
+    tlp_digest = 1'b0;
   endfunction
 
   function automatic int class_of(input logic [3:0] opcode);
@@ -371,7 +375,7 @@ module crx_counter_wrap_tb;
     length = 10'(2 * tlp_body.size() + length_extra);
     header = '0;
     header[7:0] = 8'h70;
-    header[23:16] = {1'b0, poisoned, 4'b0000, length[9:8]};
+    header[23:16] = {tlp_digest, poisoned, 4'b0000, length[9:8]};
     header[31:24] = length[7:0];
     header[63:56] = MATCH_CODE;
     header[87:80] = vendor[15:8];
@@ -399,7 +403,7 @@ module crx_counter_wrap_tb;
       west_queue.push_back(beat);
     end
 
-    if (vendor != MATCH_VENDOR) begin
+    if (vendor != MATCH_VENDOR || (drop_td && tlp_digest && !poisoned)) begin
       expected[TLP_DROPPED]++;
     end else if (poisoned) begin
       expected[TLP_POISONED]++;
@@ -538,6 +542,29 @@ module crx_counter_wrap_tb;
       send_tlp(OTHER_VENDOR, number == 1, 0, 8'd0);
     end
     end_test(TLP_DROPPED, start, 1);
+  endtask
+
+  // with DROP_TD set, matching TLPs with TD set and EP clear are dropped and counted alike
+  task automatic test_dropped_td();
+    logic [31:0] start;
+    start = 32'hFFFF_FFFE;
+    ahb_write(REG_CTRL, 32'h3);
+    drop_td = 1'b1;
+    begin_test(TLP_DROPPED, start);
+    for (int number = 0; number < 5; number++) begin
+      new_tlp();
+      add_message(number == 2 ? COMP : SNP_SHARED, fresh_line());
+      if (number == 3) begin
+        for (int extra = 0; extra < 9; extra++) begin
+          add_message(READ_UNIQUE, fresh_line());
+        end
+      end
+      tlp_digest = number != 2;
+      send_tlp(MATCH_VENDOR, number == 1, 0, 8'd0);
+    end
+    end_test(TLP_DROPPED, start, 1);
+    ahb_write(REG_CTRL, 32'h1);
+    drop_td = 1'b0;
   endtask
 
   task automatic test_malformed();
@@ -727,6 +754,9 @@ module crx_counter_wrap_tb;
 
     test_accepted();
     test_dropped();
+    if ($test$plusargs("drop_td")) begin
+      test_dropped_td();
+    end
     test_malformed();
     test_discarded();
     test_long_messages(MSG_REQ, READ_SHARED, READ_UNIQUE);

@@ -1,5 +1,7 @@
 WRAP_DIR ?= build/checks/counter_wrap
 WRAP_RTL_FILES ?= $(RTL_FILES)
+# the grade's release 1.4 RTL has DROP_TD, whose drops the bench then counts too
+WRAP_PLUSARGS ?= $(if $(filter $(ECO_SOURCE_DIR)/%,$(WRAP_RTL_FILES)),+drop_td)
 
 .PHONY: counter-wrap
 
@@ -10,7 +12,7 @@ counter-wrap:
 	$(PYTHON) scripts/cell_models.py --netlist $(WRAP_RTL_FILES) --liberty $(call cell_libs,L) \
 	  --output $(WRAP_DIR)/cells.v
 	$(call rtl_sim,crx_counter_wrap_tb,$(WRAP_RTL_FILES) $(WRAP_DIR)/cells.v $(MACRO_MODELS) \
-	  verif/crx_counter_wrap_tb.sv) >$(WRAP_DIR)/sim.log 2>&1; \
+	  verif/crx_counter_wrap_tb.sv $(WRAP_PLUSARGS)) >$(WRAP_DIR)/sim.log 2>&1; \
 	  status=$$?; grep -E '^(ERROR|counter wrap)' $(WRAP_DIR)/sim.log; \
 	  test $$status -eq 0 && grep -q '^counter wrap: PASS' $(WRAP_DIR)/sim.log \
 	  || { tail -n 20 $(WRAP_DIR)/sim.log; echo "counter-wrap: failed (exit $$status)" >&2; exit 1; }
