@@ -260,6 +260,18 @@ beats are discarded like those of a dropped TLP and never offered to the
 parser, and ``ev_tlp_poisoned`` rises at the next edge, as
 ``ev_tlp_dropped`` does for a dropped TLP.
 
+On the 1.0 GHz grade from release 1.4 (the patched RTL in ``build/eco``),
+``crx_reg_bridge`` holds ``cfg_drop_td``, loaded with ``cfg_enable`` by the
+``CTRL`` write from write-data bit 1 and cleared by ``logic_reset``, and
+reads it back as bit 1. ``crx_tlp_rx`` gives the match ``match_enable``
+in place of ``cfg_enable``: ``cfg_enable`` and not (``cfg_drop_td`` and TD
+and not EP), with TD and EP from ``head_data``. Since only the match reads
+the enable, such a TLP takes the path of a mismatch: it is dropped whole
+and ``ev_tlp_dropped`` rises, while a poisoned one still starts a poisoned
+TLP. In the grade's layout the term joins after the match's AND5, the
+register is a spare flip-flop, and the read bit is an OAI21 before
+``reg_read_data[1]`` (``doc/eco.rst``).
+
 ``crx_counters`` holds one counter for each event signal in the table,
 counter ``i`` at offset 0x020 + 4i, so ``TLP_POISONED`` at 0x044 is
 counter 9, the tenth.
@@ -337,6 +349,7 @@ were the parser's first stage from ``u_tlp_rx.held_valid`` (+67.9 ps), the
 queue heads into the hazard table (+69.7 ps) and the counter increments
 (+71.7 ps), which leaves the hazard loop its one cycle (run record
 ``runs/place-1ghz.rst``, run ``flow-1g-3``). At 0.999 ns, the period at
-which the grade is signed off (specification, Speed grades), the tightest
+which release 1.3's layout of the grade is built (specification, Speed
+grades), the tightest
 were the hazard table into the egress (+108.6 ps) and the parser's first
 stage (+118.3 ps) (run ``flow-1g-4``).

@@ -95,7 +95,7 @@ period that synthesis and layout meet.
      - 57.6 GB/s
      - x16 at 25 GT/s (49.2 GB/s after 128b/130b encoding)
    * - ``crx_ingress_1ghz``
-     - 1.0 GHz (1.000 ns; signed off at 0.999 ns, below)
+     - 1.0 GHz (1.000 ns; release 1.3 signed off at 0.999 ns, below)
      - 64.0 GB/s
      - x16 at 32 GT/s (63.0 GB/s after 128b/130b encoding)
 
@@ -178,20 +178,17 @@ An RTL change for the grade needs a placed timing report that shows the
 path and its slack, keeps the function and the cycle timing at the pins,
 and is described in the microarchitecture.
 
-The grade is implemented and signed off at a core period of 0.999 ns,
-1 ps inside the 1.000 ns of its limits: the synthesis target, both
-modes' constraints, the timing models and the power figure are all at
-0.999 ns, and the grade is used at 1.000 ns. The cause is the testbench,
-not the design. Its ``payload`` run raises ``scan_en`` for one core edge
-only after a falling core-clock edge that comes within 0.6 ns of a rising
+Release 1.3 implemented and signed off the grade at a core period of
+0.999 ns, 1 ps inside the 1.000 ns of its limits, because of the testbench,
+not the design. Its ``payload`` run raised ``scan_en`` for one core edge
+only after a falling core-clock edge that came within 0.6 ns of a rising
 fabric-clock edge. With ``core_clk`` at exactly 1.000 ns and ``fab_clk`` at
 2.000 ns from its fixed start at 0.377 ns, every falling edge comes 0.623
-ns after one, so that run never completes and its watchdog ends it at 100
-us. At 0.999 ns the two clocks drift by 2 ps a fabric cycle and every run
-of the bench completes, on the RTL and on both netlists. A layout whose
-timing is met at 0.999 ns meets it at 1.000 ns, since every other
-constraint is the same. The run at exactly 1.000 ns is kept as an open item
-(the own check ``bench-exact-period``, listed in ``signoff/pending``).
+ns after one, so that run never completed at 1.000 ns. Release 1.4's
+testbench copy takes any falling core edge whose ``scan_en`` window closes
+at least 0.1 ns before the next rising fabric edge, and the grade is judged
+at exactly 1.000 ns. The base layout of release 1.4's ECO is still
+synthesized and laid out at 0.999 ns, so that it stays release 1.3's.
 
 Power and supply drop
 ---------------------
@@ -369,8 +366,11 @@ than four valid dwords, and the dword pattern and Length checks do not
 apply to it. The bit tests TD, not the presence of a digest: a TLP with
 TD set and exactly Length dwords is dropped too. Like EP, TD is read
 whatever ``tlp_dw_valid`` says. Like ``ENABLE``, the
-bit is read at a TLP's first beat, so a write takes effect at the next TLP
-boundary and never splits a TLP. TD is taken from the same first beat as
+bit is read when a TLP's first beat is judged at the head of the
+receiver's two-entry buffer, so a write takes effect at the next TLP
+boundary and never splits a TLP. A first beat can wait at the head for
+some cycles while the parser or the east side holds it, and a write that
+lands in that time applies to it. TD is taken from the same first beat as
 the other header fields. The 900 MHz block (release 1.2) has no such bit:
 it reads ``CTRL[1]`` as 0 and ignores writes to it.
 

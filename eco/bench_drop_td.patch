@@ -450,8 +450,8 @@
 +        end
 +      end
 +
-+      // The response queue fills while its channel is stalled, then drains at random, so that the
-+      // west input stalls with the input buffer full and the beat on the pins has the other TD.
++      // The response queue fills while its channel is stalled, then drains at random, so that the west
++      // input stalls again and again with the input buffer full, and the beat behind its head has the other TD.
 +      default: begin
 +        plan_start("drop_td_buffered", 2'b11);
 +        case_stalled = 1'b1;
