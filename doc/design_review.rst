@@ -537,8 +537,8 @@ covers it.
      - The rule names TD clear under ``DROP_TD``; a row gives a TD drop
        with fewer than four valid dwords (``TLP_DROPPED`` alone); TD is
        read whatever ``tlp_dw_valid`` says.
-     - bench run ``drop_td``: TD drops with fewer than four valid dwords,
-       every counter checked
+     - bench run ``drop_td``: a TD drop whose first beat has three valid
+       dwords, every counter checked
    * - R4
      - medium
      - A core reset alone clears ``DROP_TD``, and the first TLP after it
@@ -547,8 +547,9 @@ covers it.
        that a core reset clears the bit like every core register, and that
        a system that depends on it writes ``CTRL`` again before traffic
        resumes; a fabric reset leaves it.
-     - bench run ``drop_td``: reset value after a core reset alone, kept by
-       a fabric reset alone, and a TD TLP right after a core reset
+     - bench run ``drop_td``: ``CTRL`` reads 3 after a fabric reset alone
+       and a TD TLP is still dropped; it reads 1 after a core reset alone
+       and TD TLPs are accepted
    * - R5
      - low
      - The used spare keeps its instance name, so a sign-off equivalence
