@@ -18,7 +18,7 @@ crx_ingress,setup_slack_ns,0.114734
 crx_ingress,synth_cells,42117
 crx_ingress,timed_endpoints,54332
 crx_ingress,wire_length_um,652997
-crx_ingress_1ghz,beat_bandwidth_gbytes_per_s,64.0641
+crx_ingress_1ghz,beat_bandwidth_gbytes_per_s,64
 crx_ingress_1ghz,bench_beat_rate,1
 crx_ingress_1ghz,bench_header_rate,1.9724
 crx_ingress_1ghz,bench_ingress_latency_cycles,5
@@ -31,10 +31,10 @@ crx_ingress_1ghz,die_aspect,1.5008
 crx_ingress_1ghz,excepted_endpoints,138
 crx_ingress_1ghz,exceptions,9
 crx_ingress_1ghz,hold_slack_ns,0.00683
-crx_ingress_1ghz,max_delays_ns,0.999
-crx_ingress_1ghz,period_ns,0.999
-crx_ingress_1ghz,power_mw,88.8726
-crx_ingress_1ghz,setup_slack_ns,0.058824
-crx_ingress_1ghz,synth_cells,42663
-crx_ingress_1ghz,timed_endpoints,54331
-crx_ingress_1ghz,wire_length_um,653438
+crx_ingress_1ghz,max_delays_ns,1
+crx_ingress_1ghz,period_ns,1
+crx_ingress_1ghz,power_mw,88.8266
+crx_ingress_1ghz,setup_slack_ns,0.059824
+crx_ingress_1ghz,synth_cells,42446
+crx_ingress_1ghz,timed_endpoints,54337
+crx_ingress_1ghz,wire_length_um,653634
