@@ -33,6 +33,10 @@ $(ECO_FLOW_DIR)/base.ok: $(FLOW_DIR)/final.def
 
 eco-base: $(ECO_FLOW_DIR)/base.ok
 
+# the spare stage lists the spares as it places them
+$(ECO_SPARES): $(FLOW_DIR)/final.def
+	@test -s $@
+
 $(ECO_STAMPS)/slacks.sha256: $(ECO_FLOW_DIR)/base.ok $(FLOW_DIR)/final.odb $(ECO_NETLIST_PATCH) flow/eco_slack.tcl flow/eco_tech.tcl \
     $(FLOW_COMMON) $(ECO_SDC_FUNC) FORCE
 	$(call content_stamp,$(PNR))
