@@ -44,8 +44,8 @@ $(ECO_STAMPS)/slacks.sha256: $(ECO_FLOW_DIR)/base.ok $(FLOW_DIR)/final.odb $(ECO
 # setup slack and arrival of each join on the base layout, and the base's wire values
 $(ECO_FLOW_DIR)/slacks.txt $(ECO_FLOW_DIR)/base_tech_values.txt &: $(ECO_STAMPS)/slacks.sha256
 	$(call eco_session,flow/eco_slack.tcl,slacks,ECO_BASE=$(FLOW_DIR)/final.odb ECO_PATCH=$(ECO_NETLIST_PATCH) \
-	  ECO_SLACKS=$@.new ECO_BASE_TECH=$(ECO_FLOW_DIR)/base_tech_values.txt)
-	mv $@.new $@
+	  ECO_SLACKS=$(ECO_FLOW_DIR)/slacks.txt.new ECO_BASE_TECH=$(ECO_FLOW_DIR)/base_tech_values.txt)
+	mv $(ECO_FLOW_DIR)/slacks.txt.new $(ECO_FLOW_DIR)/slacks.txt
 
 # the patch on spare cells: the database edits, the nets they touch, and
 # the budget by type and cluster
