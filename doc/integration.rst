@@ -12,17 +12,17 @@ Figures that name run signoff-6 (commit a43acf0) come from the whole
 sign-off run of release 1.2, which includes the flow's clock report, or
 from its routed database. The pin tables were taken by
 ``scripts/pin_table.py`` from release 1.1's layout (run signoff-5, commit
-06a588d), and run signoff-6's frozen check found the pins, their order and
-the outline of release 1.2 equal to that layout's. Run signoff-8 (commit
-f7b80a2) is the run of record of release 1.3 for both grades, and its
-frozen check found the grade's ports, pins, pin order and outline equal to
-release 1.2's. The timing models' figures were taken by ``make views`` on
-the 900 MHz block's layout, release 1.2's, and on the grade's layout of
-commit f7b80a2, whose routed DEF (SHA-256 ``e36e0942...``) is the one of
-run signoff-8 and of the release run of release 1.3 (commit 7a34357),
-whose own ``make views`` gave the same figures. Figures that
-rest on the register files' typical-only views or on the specification's
-macro powers are estimates.
+06a588d), and the frozen checks of runs signoff-6, signoff-8 and signoff-9
+found the pins, their order and the outline of both grades equal to that
+layout's. Run signoff-9 (commit d7fb55a) is the run of record of release
+1.4 for both grades; the grade's figures below name it unless they name
+another run. The timing models' figures were taken by ``make views`` on
+the 900 MHz block's layout, release 1.2's, and on the grade's ECO layout
+of release 1.4, whose routed DEF (SHA-256 ``14a42dc0...``) is the one of
+run signoff-9; its insertion delays equal those of release 1.3's views,
+since the ECO changed no wire of the clock tree. Figures that rest on the
+register files' typical-only views or on the specification's macro powers
+are estimates.
 
 Two speed grades of the block are handed over: ``crx_ingress`` at
 900 MHz (release 1.2's layout) and ``crx_ingress_1ghz`` at 1.0 GHz. Both
@@ -126,8 +126,8 @@ are named ``spare_NN_ROLE_K`` and their tie nets ``spare_NN_tieK_net``.
 ``views/spare_cells.txt`` in the hand-off lists each with its master, place
 and cluster.
 
-The sign-off configuration has no entry for the spares. In run signoff-8
-its structure, equivalence, RTL, placement, routing, DRC and LVS checks of
+The sign-off configuration has no entry for the unused spares. In runs
+signoff-8 and signoff-9 its structure, equivalence, RTL, placement, routing, DRC and LVS checks of
 the grade passed with them in, and its cell count (``size``) counts the
 synthesized netlist, which has no spares. The project's own checks treat
 them as other cells: the scan shift simulation traces the chains, which
@@ -394,8 +394,8 @@ ps, in ``func``. From run signoff-6 (commit a43acf0):
 The timing models carry the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of each clock pin. At zero input slew they give,
 in ps, from ``make views`` of each grade's layout (the 900 MHz block's in
-the first build of release 1.3, the grade's at commit f7b80a2, both the
-layouts of run signoff-8), the same in ``func`` and ``shift``:
+the first build of release 1.3, the grade's ECO layout of run signoff-9,
+whose figures equal release 1.3's), the same in ``func`` and ``shift``:
 
 .. list-table::
    :header-rows: 1
@@ -612,9 +612,9 @@ meets the 3% with any block figure up to 1.5%. From run signoff-6
      - 2.13% (14.9 mV) by this run, 1.5% by the specification
 
 The grade draws more current. From the power and drop checks of run
-signoff-8 (commit f7b80a2), as estimates, with the limits' macro powers
-scaled to 1.0 GHz (3.4 and 2.3 mW) and the grade's workload run at its
-sign-off period of 0.999 ns:
+signoff-9 (commit d7fb55a), as estimates, with the limits' macro powers
+scaled to 1.0 GHz (3.4 and 2.3 mW) and the grade's workload run at
+1.000 ns:
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +630,7 @@ sign-off period of 0.999 ns:
      - 1.07%, 0.87%
      - at most 85 mOhm
    * - ``crx_ingress_1ghz``
-     - 88.9 mW
+     - 88.8 mW
      - 127 mA
      - 1.42%, 1.24%
      - at most 74 mOhm
