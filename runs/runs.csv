@@ -47,3 +47,5 @@ release-1.3 crx_ingress_1ghz,7a34357,release sign-off at 0.999 ns,58.8,0,6.8,0,0
 eco-1ghz crx_ingress_1ghz,7fe8865,metal-only ECO on spare cells in the working tree (flow's own timing),41.9,0,8.6,0,0,50852,12962
 signoff-9 crx_ingress,d7fb55a,whole sign-off,114.7,0,6.4,0,0,49215,12779
 signoff-9 crx_ingress_1ghz,d7fb55a,whole sign-off of the ECO at 1.000 ns,59.8,0,6.8,0,0,50852,12962
+release-1.4 crx_ingress,46d1c50,release sign-off,114.7,0,6.4,0,0,49215,12779
+release-1.4 crx_ingress_1ghz,46d1c50,release sign-off of the ECO at 1.000 ns,59.8,0,6.8,0,0,50852,12962
