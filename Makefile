@@ -147,6 +147,56 @@ release-900: release-900-tree
 	    || { echo "release-900: the routed DEF ($$actual) is not release 1.2's ($$expected)" >&2; exit 1; }; \
 	  echo "release-900: routed DEF is release 1.2's, $$actual"
 
+# The narrow derivative (release 1.5): the 900 MHz block's RTL and
+# constraints laid out anew in an outline twice as tall as it is wide, by
+# this checkout's flow scripts with the level's own settings.
+NARROW := crx_ingress_narrow
+NARROW_DESIGN := design_narrow.json
+NARROW_CONFIG := signoff/$(NARROW).toml
+NARROW_SETTINGS := flow/narrow.tcl
+NARROW_BUS_PLAN := flow/bus_plan_narrow.json
+NARROW_PIN_ORDER := flow/pin_order_1.2.txt
+NARROW_SDC_FUNC := constraints/$(TOP).func.sdc
+NARROW_SDC_SHIFT := constraints/$(TOP).shift.sdc
+NARROW_SYNTH_DIR := build/narrow/synth
+NARROW_SYNTH_NETLIST := $(NARROW_SYNTH_DIR)/$(TOP).synth.v
+NARROW_FLOW_DIR := build/narrow/flow
+NARROW_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(NARROW_FLOW_DIR) FLOW_NETLIST=$(NARROW_SYNTH_NETLIST) \
+  FLOW_SDC=$(NARROW_SDC_FUNC) SDC_SHIFT=$(NARROW_SDC_SHIFT) FLOW_SETTINGS=$(NARROW_SETTINGS) BUS_PLAN=$(NARROW_BUS_PLAN) \
+  PIN_ORDER_TABLE=$(NARROW_PIN_ORDER)
+.PHONY: narrow-synth narrow-place narrow-final narrow-equiv narrow-equiv-placed narrow-early-placed pin-order pin-order-check
+
+# The order of the pins along each edge of release 1.2's routed layout,
+# which the derivative keeps, as a committed table made by this script.
+pin-order: release-900
+	$(PYTHON) scripts/pin_order.py --def $(RELEASE_900_BLOCK)/final.def --release 1.2 --out $(NARROW_PIN_ORDER)
+
+pin-order-check: release-900
+	$(PYTHON) scripts/pin_order.py --def $(RELEASE_900_BLOCK)/final.def --release 1.2 --check $(NARROW_PIN_ORDER)
+
+$(STAMP_DIR)/narrow_synth.sha256: $(NARROW_DESIGN) $(RTL_FILES) $(NARROW_SDC_FUNC) $(SYNTH_TOOL_FILES) FORCE
+	$(call content_stamp,$(SYNTH_VT) $(SLVT_MAX_PCT))
+
+$(eval $(call synth_run,$(NARROW_SYNTH_DIR),$(STAMP_DIR)/narrow_synth.sha256,$(RTL_FILES),$(NARROW_SDC_FUNC)))
+
+narrow-synth: $(NARROW_SYNTH_NETLIST)
+
+narrow-place: $(NARROW_SYNTH_NETLIST)
+	$(NARROW_MAKE) place
+
+narrow-final: $(NARROW_SYNTH_NETLIST)
+	$(NARROW_MAKE) final
+
+narrow-equiv: $(NARROW_SYNTH_NETLIST)
+	$(MAKE) equiv EQ_NAME=narrow EQ_NETLIST=$(NARROW_SYNTH_NETLIST) EQ_SYNTH_DIR=$(NARROW_SYNTH_DIR)
+
+narrow-equiv-placed: narrow-place
+	$(MAKE) equiv EQ_NAME=narrow-placed EQ_NETLIST=$(NARROW_FLOW_DIR)/$(TOP).placed.v EQ_SYNTH_DIR=$(NARROW_SYNTH_DIR) \
+	  EQ_DROP_PORTS=scan_out EQ_CONSTANTS='{scan_en: 0}'
+
+narrow-early-placed: narrow-place
+	$(MAKE) early EARLY_CONFIG=$(NARROW_CONFIG) EARLY_INPUT=$(NARROW_FLOW_DIR)/placed.def
+
 # formal model of the protocol
 ifneq ($(wildcard formal/model.mk),)
 include formal/model.mk
@@ -177,12 +227,14 @@ include verif/verif.mk
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-signoff: release-900 eco eco-check
+signoff: release-900 eco eco-check pin-order-check narrow-final
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(GRADE) || status=1; \
+	signoff run $(NARROW_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(NARROW) || status=1; \
 	$(MAKE) --no-print-directory level-checks-900 || status=1; \
 	$(MAKE) --no-print-directory level-checks || status=1; \
+	$(MAKE) --no-print-directory level-checks-narrow || status=1; \
 	exit $$status
 
 # the own checks of the 900 MHz block's layout, with its release's floorplan check and clock report
@@ -207,10 +259,21 @@ level-checks:
 	  else status=1; fi; }; \
 	exit $$status
 
-.PHONY: level-checks level-checks-900 bench-1ghz early-900
+# the own checks of the narrow derivative's layout, its floorplan check and clock report
+level-checks-narrow:
+	status=0; \
+	$(MAKE) --no-print-directory own-checks LEVEL=$(NARROW) CHECKS_DEF=$(NARROW_FLOW_DIR)/final.def \
+	  SCAN_CHAINS=$(NARROW_FLOW_DIR)/scan_chains.txt BENCH_REPORT_DIR=build/signoff/$(NARROW) \
+	  BUS_PLAN=$(NARROW_BUS_PLAN) BUS_PLAN_SECTION="--section 'Narrow derivative'" || status=1; \
+	$(NARROW_MAKE) check-floorplan || status=1; \
+	$(NARROW_MAKE) clock-report || status=1; \
+	exit $$status
+
+.PHONY: level-checks level-checks-900 level-checks-narrow bench-1ghz early-900
 
 # continuous integration: every step runs, and the summary line counts them
-CI_STEPS := cases bench-mutants bench-1ghz synth equiv place equiv-placed early-placed early-900 eco-synth eco-equiv
+CI_STEPS := cases bench-mutants bench-1ghz synth equiv place equiv-placed early-placed early-900 eco-synth eco-equiv \
+  narrow-place narrow-equiv-placed narrow-early-placed
 CI_JOBS ?= 8
 
 cases:

@@ -4,11 +4,16 @@ FLOW_SDC ?= $(SDC_FUNC)
 FLOW_REPORTS := $(FLOW_DIR)/reports
 FLOW_LOGS := $(FLOW_DIR)/logs
 FLOW_STAMPS := $(FLOW_DIR)/stamps
-FLOW_COMMON := flow/settings.tcl flow/load.tcl
+# a level laid out in another outline names its own settings, which the
+# flow reads after flow/settings.tcl, and its own bus plan
+FLOW_SETTINGS ?=
+BUS_PLAN ?= flow/bus_plan.json
+PIN_ORDER_TABLE ?=
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_SETTINGS)
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-FLOW_ENV = NETLIST=$(FLOW_NETLIST) FUNC_SDC=$(FLOW_SDC) SHIFT_SDC=$(SDC_SHIFT) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_REPORTS)
+FLOW_ENV = FLOW_SETTINGS=$(FLOW_SETTINGS) NETLIST=$(FLOW_NETLIST) FUNC_SDC=$(FLOW_SDC) SHIFT_SDC=$(SDC_SHIFT) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_REPORTS)
 
 .PHONY: floorplan macros pins scan pdn stitch place check-floorplan spares cts route final
 
@@ -32,7 +37,7 @@ endef
 $(eval $(call flow_stage,1_floorplan,flow/floorplan.tcl,$(FLOW_NETLIST) $(FLOW_SDC)))
 $(eval $(call flow_stage,2_macros,flow/macros.tcl,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call flow_stage,3_pdn,flow/pdn.tcl,$(FLOW_DIR)/2_macros.odb))
-$(eval $(call flow_stage,4_pins,flow/pins.tcl,$(FLOW_DIR)/3_pdn.odb))
+$(eval $(call flow_stage,4_pins,flow/pins.tcl,$(FLOW_DIR)/3_pdn.odb $(PIN_ORDER_TABLE)))
 $(eval $(call flow_stage,5_scan,flow/scan.tcl,$(FLOW_DIR)/4_pins.odb))
 $(eval $(call flow_stage,6_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/5_scan.odb))
 $(eval $(call flow_stage,7_place,flow/place.tcl,$(FLOW_DIR)/6_stitch.odb $(FLOW_SDC)))
@@ -43,8 +48,8 @@ $(eval $(call flow_stage,9_clock_eco,flow/clock_eco.tcl,flow/corners.tcl $(FLOW_
 $(eval $(call flow_stage,10_finish,flow/finish.tcl,flow/corners.tcl $(FLOW_DIR)/9_clock_eco.odb $(FLOW_SDC) $(SDC_SHIFT)))
 
 # the nets of each planned bus, which routing keeps to the bus's layers
-$(FLOW_DIR)/bus_nets.tcl: $(FLOW_DIR)/8_cts.odb scripts/bus_nets.py scripts/check_bus_plan.py flow/bus_plan.json
-	$(PYTHON) scripts/bus_nets.py --def $(FLOW_DIR)/8_cts.def --plan flow/bus_plan.json --lef $(CHECK_LEFS) --out $@
+$(FLOW_DIR)/bus_nets.tcl: $(FLOW_DIR)/8_cts.odb scripts/bus_nets.py scripts/check_bus_plan.py $(BUS_PLAN)
+	$(PYTHON) scripts/bus_nets.py --def $(FLOW_DIR)/8_cts.def --plan $(BUS_PLAN) --lef $(CHECK_LEFS) --out $@
 
 macros: $(FLOW_DIR)/2_macros.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -65,7 +70,7 @@ $(FLOW_REPORTS)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	@test -s $@
 
 check-floorplan: $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl $(FLOW_SETTINGS) \
 	  --floorplan $(FLOW_REPORTS)/floorplan.txt --chains $(FLOW_DIR)/scan_chains.txt --kit $(FLOW_HOME)/platforms/asap7
 
 # final views

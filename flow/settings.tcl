@@ -39,6 +39,7 @@ set site              asap7sc7p5t
 # the outline of the 900 MHz block, so that the grade takes its place
 set die_width         135.648
 set die_height        203.580
+set die_aspect        1.5
 set core_utilization_max 0.48
 set core_margin_x     2.16
 set core_margin_y     3.24
@@ -65,6 +66,14 @@ set ring_driver_master INVx6_ASAP7_75t_L
 # pins
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5 M7}
+# pin bands as shares of the core: the beat on the west edge, on the east
+# edge the lower payload bytes, the header channels and the upper payload
+# bytes, and on the south edge the start of the ports west of the ring
+set west_pin_band     {0.02 0.98}
+set east_pin_bands    {0.04 0.42 0.58 0.96}
+set south_pin_start   0.02
+# a level whose pins keep another layout's order names that order's table
+set pin_order_table   {}
 
 # routing layers
 set signal_layers     M2-M7
@@ -147,3 +156,9 @@ set global_route_adjustments {M2 0.4 M3 0.25 M4 0.15 M5 0.1 M6 0.2 M7 0.1}
 set detailed_route_seconds 3300
 set detailed_route_calls 3
 set filler_masters    {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# A level laid out in another outline overrides some of these values in a
+# settings file of its own, named by FLOW_SETTINGS and read last.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -7,12 +7,14 @@ VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_DEF := $(BLOCK_DIR)/final.def
 VIEWS_SOURCE := $(BLOCK_DIR)/final.odb $(VIEWS_DEF)
 VIEWS_COMMON := flow/settings.tcl flow/load.tcl
-VIEWS_ENV = RESULTS_DIR=$(BLOCK_DIR) REPORTS_DIR=$(BLOCK_DIR)/reports
+VIEWS_ENV = FLOW_SETTINGS=$(FLOW_SETTINGS) RESULTS_DIR=$(BLOCK_DIR) REPORTS_DIR=$(BLOCK_DIR)/reports
 VIEWS_CHECK = $(PYTHON) scripts/views_check.py --def $(VIEWS_DEF) --cell $(TOP)
 
 OBSTRUCTION_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8
 SUPPLY_PIN_LAYER := M9
 VIEW_CORNERS := slow fast
+# each mode's constraints are PREFIX.MODE.sdc
+VIEW_SDC_PREFIX ?= constraints/$(VIEW_NAME)_eco
 VIEW_MODES := func shift
 
 VIEW_GDS := $(VIEWS_DIR)/$(VIEW_NAME).gds
@@ -97,7 +99,7 @@ $(VIEWS_CHECKS)/spef.txt: $(VIEW_SPEF) scripts/views_check.py scripts/pin_table.
 	mv $@.new $@
 
 # timing models, one session a mode and corner, from the mode's SDC without drivers
-$(VIEW_MODEL_SDCS): $(VIEWS_DIR)/$(VIEW_NAME).%.model.sdc: constraints/$(VIEW_NAME)_eco.%.sdc scripts/views_sdc.py
+$(VIEW_MODEL_SDCS): $(VIEWS_DIR)/$(VIEW_NAME).%.model.sdc: $(VIEW_SDC_PREFIX).%.sdc scripts/views_sdc.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/views_sdc.py $< $@
 
@@ -124,7 +126,7 @@ $(VIEWS_CHECKS)/liberty_%.txt: $(VIEWS_LOGS)/liberty_read.log $(VIEWS_DEF) scrip
 	mv $@.new $@
 
 # each mode's constraints with clocks propagated, read back in a fresh session
-$(VIEW_SDCS): $(VIEWS_DIR)/$(VIEW_NAME).%.sdc: constraints/$(VIEW_NAME)_eco.%.sdc $(VIEWS_SOURCE) $(VIEW_SPEF) \
+$(VIEW_SDCS): $(VIEWS_DIR)/$(VIEW_NAME).%.sdc: $(VIEW_SDC_PREFIX).%.sdc $(VIEWS_SOURCE) $(VIEW_SPEF) \
   flow/views_sdc.tcl flow/views_sdc_check.tcl flow/views_load.tcl $(VIEWS_COMMON)
 	$(call view_session,flow/views_sdc.tcl,sdc_$*,VIEW_SPEF=$(VIEW_SPEF) VIEW_MODE_SDC=$< VIEW_SDC=$@.new)
 	$(call view_session,flow/views_sdc_check.tcl,sdc_$*_read,VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$@.new)
@@ -179,28 +181,45 @@ handoff-900: release-900-views
 lef-compare: $(VIEW_LEF) release-900-views
 	$(PYTHON) scripts/lef_compare.py $(RELEASE_900_VIEWS)/$(TOP).lef $(VIEW_LEF)
 
-.PHONY: release-900-views handoff-900 lef-compare
+# the narrow derivative's views and hand-off, by the same rules with its
+# own layout, constraints, bus plan and spare list
+NARROW_VIEWS_MAKE = $(MAKE) --no-print-directory VIEW_NAME=$(NARROW) BLOCK_DIR=$(NARROW_FLOW_DIR) \
+  VIEWS_DIR=build/narrow/views VIEW_SDC_PREFIX=constraints/$(TOP) FLOW_SETTINGS=$(NARROW_SETTINGS) \
+  BUS_PLAN=$(NARROW_BUS_PLAN) BUS_PLAN_SECTION="--section 'Narrow derivative'" \
+  HANDOFF_EXTRA="--spares $(NARROW_FLOW_DIR)/reports/spares.txt"
+
+views-narrow: narrow-final
+	$(NARROW_VIEWS_MAKE) views
+
+handoff-narrow: narrow-final
+	$(NARROW_VIEWS_MAKE) handoff
+
+.PHONY: release-900-views handoff-900 lef-compare views-narrow handoff-narrow
 
 # Release: from a checkout without changes, both levels are rebuilt from
 # nothing, then the release sign-off of each, the own checks, the views,
 # the abstract comparison and the hand-off run, each whatever the others gave.
-RELEASE_CLEAN := $(SYNTH_DIR) $(STAMP_DIR) $(FLOW_DIR) build/eco $(RELEASE_900_DIR) build/views build/handoff build/signoff build/checks
+RELEASE_CLEAN := $(SYNTH_DIR) $(STAMP_DIR) $(FLOW_DIR) build/eco build/narrow $(RELEASE_900_DIR) build/views build/handoff \
+  build/signoff build/checks
 
 release:
 	@test -z "$$(git status --porcelain)" \
 	  || { git status --short >&2; echo "release: the checkout has changes, so the release would match no commit" >&2; exit 1; }
 	rm -rf $(RELEASE_CLEAN)
 	git worktree prune
-	$(MAKE) --no-print-directory release-900 eco eco-check
+	$(MAKE) --no-print-directory release-900 eco eco-check pin-order-check narrow-final
 	status=0; \
 	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || status=1; \
 	signoff run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/$(GRADE) || status=1; \
+	signoff run $(NARROW_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/$(NARROW) || status=1; \
 	$(MAKE) --no-print-directory level-checks-900 || status=1; \
 	$(MAKE) --no-print-directory level-checks || status=1; \
+	$(MAKE) --no-print-directory level-checks-narrow || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory lef-compare || status=1; \
 	$(MAKE) --no-print-directory handoff-900 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-narrow || status=1; \
 	echo "release: exit status $$status"; \
 	exit $$status
 

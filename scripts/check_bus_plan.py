@@ -225,11 +225,30 @@ def centre(design, masters, instance):
     return x / units + width / 2, y / units + height / 2
 
 
-def doc_stations(path):
+def doc_text(path, section=None, skip=None):
+    """The document, or one section of it, or all but one section."""
+    with open(path) as document:
+        lines = document.read().split("\n")
+    headings = [i for i in range(len(lines) - 1)
+                if lines[i].strip() and re.fullmatch(r"([=\-~^])\1{3,}", lines[i + 1].strip())
+                and len(lines[i + 1].strip()) >= len(lines[i].strip())]
+    title = section or skip
+    if title is None:
+        return "\n".join(lines)
+    found = [i for i in headings if lines[i].strip() == title]
+    if len(found) != 1:
+        raise Failure(f"{path}: {len(found)} sections titled {title!r}, expected one")
+    start = found[0]
+    level = lines[start + 1].strip()[0]
+    end = next((i for i in headings if i > start and lines[i + 1].strip()[0] == level), len(lines))
+    if section is not None:
+        return "\n".join(lines[start:end])
+    return "\n".join(lines[:start] + lines[end:])
+
+
+def doc_stations(text):
     """Planned places from the station tables of the bus plan document."""
     places = {}
-    with open(path) as document:
-        text = document.read()
     for row in re.split(r"\n\s*\* - ", text)[1:]:
         cells = [cell.strip() for cell in re.split(r"\n\s*- ", row)]
         for cell in cells[1:]:
@@ -239,13 +258,12 @@ def doc_stations(path):
     return places
 
 
-def doc_layers(path):
+def doc_layers(text):
     """Planned layers of each bus from the as-built rules of the document."""
-    with open(path) as document:
-        text = " ".join(document.read().split())
+    text = " ".join(text.split())
     rule = re.search(r"routed length lies on its layers:(.*?)\.\s", text)
     if not rule:
-        raise Failure(f"no layer rule found in {path}")
+        raise Failure("no layer rule found in the bus plan document")
     layers = {}
     for group, bus in re.findall(r"((?:M\d+)(?:(?:, | and )M\d+)*) for the ([a-z ]+?)(?=,|$)", rule.group(1) + ","):
         layers[bus.strip()] = sorted(re.findall(r"M\d+", group))
@@ -258,6 +276,8 @@ def main():
     parser.add_argument("--plan", required=True, help="bus plan data")
     parser.add_argument("--doc", required=True, help="bus plan document, which the data must agree with")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--section", help="read only this section of the document")
+    parser.add_argument("--skip-section", help="read the document without this section")
     arguments = parser.parse_args()
 
     with open(arguments.plan) as plan_file:
@@ -271,12 +291,13 @@ def main():
 
     try:
         # plan data against the document
-        places = doc_stations(arguments.doc)
+        text = doc_text(arguments.doc, arguments.section, arguments.skip_section)
+        places = doc_stations(text)
         for station in plan["stations"]:
             written = places.get(station["name"])
             check(written is not None and math.dist(written, station["place"]) < 0.005,
                   f"{station['name']}: planned place {station['place']} agrees with the document ({written})")
-        layers = doc_layers(arguments.doc)
+        layers = doc_layers(text)
         for bus in plan["buses"]:
             written = layers.get(bus["doc_name"])
             check(written == sorted(bus["layers"]),

@@ -7,10 +7,9 @@ import os
 import re
 import sys
 
-# the grade's starting utilization is what its cells need in the 900 MHz block's outline
+# the starting utilization of every level; the outline and its aspect are
+# the level's settings (die_width, die_height, die_aspect)
 MAX_UTILIZATION = 0.48
-OUTLINE_UM = (135.648, 203.580)
-TARGET_ASPECT = 1.5
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_PIN_LAYER = "M9"
 EDGES = [
@@ -33,8 +32,21 @@ class Failed(Exception):
     pass
 
 
-def read_settings(path):
+def read_settings(paths):
+    """The flow's settings, each file overriding the ones before it."""
     settings = {}
+    for path in paths:
+        read_settings_file(path, settings)
+    for name in ["core_utilization_max", "die_width", "die_height", "die_aspect", "queue_band", "payload_band",
+                 "queue_stacks", "macro_row_halo", "scan_chain_count", "signal_layers", "top_signal_layer",
+                 "top_supply_layer", "ring_station_rows", "sync_first_stage", "channel_max_density",
+                 "parser_band"]:
+        if name not in settings:
+            raise Failed(f"settings: {name} is missing from {', '.join(paths)}")
+    return settings
+
+
+def read_settings_file(path, settings):
     with open(path) as handle:
         for line in handle:
             match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
@@ -45,13 +57,6 @@ def read_settings(path):
                     if match.group(1) not in RAW_SETTINGS:
                         value = value.split()
                 settings[match.group(1)] = value
-    for name in ["core_utilization_max", "die_width", "die_height", "queue_band", "payload_band", "queue_stacks",
-                 "macro_row_halo", "scan_chain_count", "signal_layers", "top_signal_layer",
-                 "top_supply_layer", "ring_station_rows", "sync_first_stage", "channel_max_density",
-                 "parser_band"]:
-        if name not in settings:
-            raise Failed(f"settings: {name} is missing from {path}")
-    return settings
 
 
 def read_sizes(kit):
@@ -199,13 +204,15 @@ def run(args):
     start = (floorplan["cell_area_um2"] + floorplan["macro_area_um2"]) / (core_width * core_height)
     check(results, "utilization ceiling setting", setting == MAX_UTILIZATION, f"{setting:.2f}")
     check(results, "starting utilization", start <= MAX_UTILIZATION, f"{100 * start:.1f}%")
-    check(results, "core aspect", abs(core_height / core_width - TARGET_ASPECT) <= 0.01 * TARGET_ASPECT,
-          f"{core_width:.3f} x {core_height:.3f} um")
+    outline = (float(settings["die_width"]), float(settings["die_height"]))
+    aspect = float(settings["die_aspect"])
+    check(results, "core aspect", abs(core_height / core_width - aspect) <= 0.01 * aspect,
+          f"{core_width:.3f} x {core_height:.3f} um, {core_height / core_width:.3f} against {aspect:g}")
     die_width, die_height = die_x1 - die_x0, die_y1 - die_y0
-    check(results, "outline of the 900 MHz block", (round(die_width, 3), round(die_height, 3)) == OUTLINE_UM,
+    check(results, f"outline {outline[0]:.3f} x {outline[1]:.3f} um", (round(die_width, 3), round(die_height, 3)) == outline,
           f"{die_width:.3f} x {die_height:.3f} um")
-    check(results, "die aspect", abs(die_height / die_width - TARGET_ASPECT) <= 0.01 * TARGET_ASPECT,
-          f"{die_width:.3f} x {die_height:.3f} um")
+    check(results, "die aspect", abs(die_height / die_width - aspect) <= 0.01 * aspect,
+          f"{die_width:.3f} x {die_height:.3f} um, {die_height / die_width:.3f} against {aspect:g}")
     margin_x = (die_width - core_width) / 2
     margin_y = (die_height - core_height) / 2
     core_x0, core_y0 = die_x0 + margin_x, die_y0 + margin_y
@@ -358,7 +365,7 @@ def run(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+", help="settings files, later ones overriding")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--kit", required=True)

@@ -58,9 +58,12 @@ latencies:
 	$(PYTHON) scripts/bench_latencies.py --report-dir $(BENCH_REPORT_DIR) --limits signoff/$(LEVEL).limits.toml \
 	  bench_ingress_latency_cycles bench_ring_latency_cycles
 
+# the 900 MHz block and the grade share the plan; the narrow derivative's is a section of its own
+BUS_PLAN ?= flow/bus_plan.json
+BUS_PLAN_SECTION ?= --skip-section 'Narrow derivative'
 bus-plan: checks-def
-	$(PYTHON) scripts/check_bus_plan.py --def $(CHECKS_DEF) --plan flow/bus_plan.json --doc doc/bus_plan.rst \
-	  --lef $(CHECK_LEFS)
+	$(PYTHON) scripts/check_bus_plan.py --def $(CHECKS_DEF) --plan $(BUS_PLAN) --doc doc/bus_plan.rst \
+	  $(BUS_PLAN_SECTION) --lef $(CHECK_LEFS)
 
 own-checks:
 	@failed=0; \
