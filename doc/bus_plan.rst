@@ -274,3 +274,187 @@ After routing, a script holds each bus to this plan:
   stations, the payload write register and the egress strip) lies within
   10 um of its planned place.
 * Ring pins of the same bit have the same x on both edges.
+
+Narrow derivative
+=================
+
+``crx_ingress_narrow`` lays the 900 MHz block out in a die of 117.504 x
+234.900 um. Its buses keep their layers and as-built bars, and their
+stations move with the floorplan. Positions are in um from the lower left
+corner of the die, from the floorplan stage of the derivative's first
+placement (``flow/bus_plan_narrow.json`` holds the same stations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x
+     - y
+     - Width
+     - Height
+   * - die
+     - 0
+     - 0
+     - 117.50
+     - 234.90
+   * - core
+     - 2.16
+     - 3.24
+     - 113.18
+     - 228.42
+   * - request bank stack (MY)
+     - 31.32
+     - 60.48
+     - 8.36
+     - 112.24
+   * - queue channel
+     - 39.68
+     - 60.48
+     - 10.37
+     - 112.24
+   * - snoop bank stack (R0)
+     - 50.05
+     - 60.48
+     - 8.36
+     - 112.24
+   * - response bank stack (MY)
+     - 58.41
+     - 60.48
+     - 8.36
+     - 112.24
+   * - payload stack, slices 0, 2, 4, 6 (MY)
+     - 83.75
+     - 49.68
+     - 8.36
+     - 134.40
+   * - payload channel
+     - 92.11
+     - 49.68
+     - 6.92
+     - 134.40
+   * - payload stack, slices 1, 3, 5, 7 (R0)
+     - 99.04
+     - 49.68
+     - 8.36
+     - 134.40
+   * - egress strip
+     - 107.94
+     - 3.24
+     - 7.40
+     - 228.42
+
+Payload bus, narrow
+-------------------
+
+The beat's pins span y = 23.05 to 211.92 on the west edge, as tall a band
+as in the 900 MHz block, centred on the middle of the core. The bus runs
+west to east over about 113 um instead of 136 um, across the queue stacks
+and the middle band on M6, and climbs to the channel on M7 over the west
+payload stack as before. Every run is inside the repeater rule, so no
+repeater is planned, and the budget of one repeater a bit on the run over
+the queue stacks stands as in the 900 MHz block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Station
+     - Registers
+     - Planned place (x, y)
+     - Held by
+   * - payload write register
+     - ``u_payload``
+     - 95.58, 116.88
+     - a fence on the payload channel
+   * - payload read register
+     - ``u_egress``
+     - 111.64, 117.45
+     - a fence on the egress strip
+
+Ring bus, narrow
+----------------
+
+The ring's pins span x = 24.46 to 74.58 um on both edges, in release 1.2's
+order, over the queue stacks (x = 31.32 to 66.77) and 7 to 8 um past them
+on each side. Even bits use M5 and odd bits M7 as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Station
+     - Registers
+     - Planned place (x, y)
+     - Held by
+   * - station 0
+     - ``u_ring_station_0``
+     - 49.05, 197.64 (0.85 of the core height)
+     - a fence of 26.11 x 6.48 um north of the queue stacks
+   * - station 1
+     - ``u_ring_station_1``
+     - 49.05, 37.80 (0.15 of the core height)
+     - a fence of 26.11 x 6.48 um south of the queue stacks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Length
+     - Repeaters
+     - Budget at SS
+   * - north pins to station 0
+     - 34 to 41 um down, up to 24 um across
+     - the input buffer at the pin
+     - 0.45 ns, what the 0.610 ns input budget leaves of the cycle
+   * - station 0 to station 1
+     - 159.8 um, over the queue stacks
+     - none, the INVx6 at station 0 drives it
+     - 100 ps of wire, within one cycle
+   * - station 1 to south pins
+     - 34 to 41 um down, up to 24 um across
+     - none
+     - 0.45 ns, what the 0.610 ns output budget leaves of the cycle
+
+The middle segment is 160 um, past the repeater rule's 150 um, and no row
+under it can hold a repeater. At the slow corner its M5 wire has about 3.1
+kOhm and 27 fF and its M7 wire about 2.0 kOhm and 24 fF, so its own delay
+is under 45 ps, and the INVx6 drives it with a slew well inside the library
+limit. The stations therefore stay at 0.85 and 0.15 of the height, clear of
+the payload bus rows.
+
+Header channels, narrow
+-----------------------
+
+The header channels leave on the east edge between y = 101.7 and 133.2
+(0.431 to 0.569 of the core height, the 900 MHz block's distance from the
+middle). The head buffers stand beside the queue stacks' lower half and the
+hazard table in the rows south of the stacks, as the placer put them in
+release 1.2, so the runs to the egress strip are at most about 110 um, on
+M6 over the payload stacks and on M4 or M6 elsewhere. The repeater budget
+is three buffers a class on the release enable, as in the 900 MHz block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Station
+     - Registers
+     - Planned place (x, y)
+     - Held by
+   * - head buffers and hazard table
+     - ``u_queue_*``, ``u_hazard``, edge 5
+     - beside and south of the queue-bank stacks
+     - the placer
+   * - egress slices
+     - ``u_egress``
+     - 111.64, 117.45
+     - a fence on the egress strip
+
+As-built check, narrow
+----------------------
+
+After routing, the derivative is held to the same bars:
+
+* At least 90% of each bus's routed length lies on its layers: M4, M5, M6
+  and M7 for the payload bus, M5 and M7 for the ring, and M4, M5 and M6 for
+  the header channels.
+* The centre of the registers of each fenced station lies within 10 um of
+  its planned place.
+* Ring pins of the same bit have the same x on both edges.

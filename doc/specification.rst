@@ -11,7 +11,9 @@ its north edge to its south edge through two pipeline stations.
 
 The block is one flat level, ``crx_ingress``, in ASAP7. The core clock runs
 at 900 MHz. A speed grade, ``crx_ingress_1ghz``, is the same RTL laid out
-again for a 1.0 GHz core clock (see Speed grades). Ports and registers are listed in the interface description,
+again for a 1.0 GHz core clock (see Speed grades), and a derivative,
+``crx_ingress_narrow``, is the 900 MHz block laid out in an outline twice as
+tall as it is wide (see Narrow derivative). Ports and registers are listed in the interface description,
 and the system-level rules in the integration notes.
 
 Clocks and modes
@@ -189,6 +191,182 @@ testbench copy takes any falling core edge whose ``scan_en`` window closes
 at least 0.1 ns before the next rising fabric edge, and the grade is judged
 at exactly 1.000 ns. The base layout of release 1.4's ECO is still
 synthesized and laid out at 0.999 ns, so that it stays release 1.3's.
+
+Narrow derivative
+-----------------
+
+``crx_ingress_narrow`` is the 900 MHz block laid out anew in an outline
+twice as tall as it is wide, for a chip whose link column is narrower. It is
+built from ``rtl/`` (release 1.2's function, so ``CTRL[1]`` reads 0) and
+the 900 MHz block's constraint files of both modes, and keeps its function,
+clocks, modes, ports, port budgets and every target. Only the outline, the
+floorplan, the pin positions, the power grid, the clock tree and the
+routing are new. The RTL stays frozen, because the grade's base layout is
+rebuilt from it, so a path that does not close in the new floorplan is a
+floorplan fault.
+
+Outline
+~~~~~~~
+
+The same cells and macros at the 900 MHz block's starting utilization need
+the same core area (25,885 um2 there). With the 900 MHz block's margins
+(2.16 um on each side, 3.24 um at the top and bottom), a core width of
+whole groups of four sites and a whole number of rows, the outline nearest
+to twice as tall as wide is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz block
+     - Narrow derivative
+   * - die (um)
+     - 135.648 x 203.580
+     - 117.504 x 234.900
+   * - die area (um2)
+     - 27,615.2
+     - 27,601.7
+   * - height over width
+     - 1.501
+     - 1.999
+   * - core (um)
+     - 131.328 x 197.100
+     - 113.184 x 228.420 (2,096 sites by 846 rows)
+   * - starting utilization
+     - 45.9%
+     - 46.1%
+
+The starting utilization is that of the derivative's own synthesis (6,860.7
+um2 of cells with each of the 9,501 flops counted as its scan twin, and
+5,056.1 um2 of macros), in a core 0.1% smaller than the 900 MHz block's.
+The floorplan check holds the outline to these figures and the starting
+utilization to at most 48%.
+
+Floorplan
+~~~~~~~~~
+
+The macros keep their sizes, stacks and orientations, so they take a larger
+share of the narrower core. The bands are set in um from the cell area that
+each band of release 1.2's placement holds and the density it had there,
+not scaled as shares of the width. The queue channel (10.37 um) and the
+payload channel (6.92 um) keep the 900 MHz block's widths. The bands gain
+rows north and south of the stacks, which are 31 um taller than before, and
+the parser region takes what the other bands leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - x in the core (um)
+     - Cells in release 1.2 (um2)
+     - Density there
+     - Density planned here
+   * - TLP input registers, parser and rotator
+     - 0 to 29.16
+     - 1,994
+     - 23%
+     - 30% (fenced at most 55%)
+   * - classifier, three queue-bank stacks and their channel
+     - 29.16 to 64.61
+     - 1,996
+     - 48%
+     - 38%
+   * - head buffers, hazard table, release logic
+     - 64.61 to 81.58
+     - 1,741
+     - 45%
+     - 45%
+   * - payload column with its channel
+     - 81.58 to 105.22
+     - 721
+     - 30%
+     - 23% (channel at most 60%)
+   * - payload read registers, egress slices
+     - 105.22 to 113.18
+     - 745
+     - 41%
+     - 41%
+
+The queue-bank stacks (three of four 64x64 macros, 112.24 um tall) are
+centred in height, the request and snoop stacks facing each other across
+the queue channel. The payload stacks (two of four 128x64 macros, 134.40 um
+tall) are centred in height against the egress strip. All macros are R0 or
+MY. In release 1.2 the placer put the hazard table in the rows south of the
+queue stacks and the head buffers beside the stacks' lower half, and both
+stay there, where the rows now run the whole 113 um of the core. The loop
+through them is held no longer than in the 900 MHz block: the mean length
+of the 200 worst paths of the hazard loop, from cell to cell along each
+path at placement, must not exceed release 1.2's 211.5 um (``make
+hazard-loop``).
+
+Pins
+~~~~
+
+Every port keeps its edge, its layer and its place in the order along the
+edge of release 1.2's routed layout, so that the neighbours connect to the
+derivative as to the 900 MHz block. That order is not bit order everywhere,
+because the ring pins of release 1.2 skip the tracks next to supply straps,
+each layer on its own, and in the narrow core the straps fall elsewhere.
+The pin stage therefore reads the order from a table generated from release
+1.2's routed DEF (``flow/pin_order_1.2.txt``, made and checked by
+``scripts/pin_order.py``), aims each group of pins at its band, and puts
+each pin on the first free track of its layer at or past its aim and past
+the previous pin, keeping two pins of one layer at least 0.192 um apart as
+release 1.2 does. Each ring bit takes the same x on the north and south
+edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Band (um along the edge)
+   * - north
+     - ``ring_in_*``
+     - 24.46 to 74.58, centred over the queue stacks
+   * - south
+     - scan, AHB, resets, clocks, then ``ring_out_*``
+     - 4.52 to 23.39, then 24.46 to 74.58
+   * - west
+     - ``tlp_*``
+     - 23.05 to 211.92 (188.9 um, the 900 MHz block's 188.9 um), centred
+       on the payload bus rows
+   * - east
+     - ``ce_pld_data`` low half, header channels and retires, high half
+     - 26.94 to 208.02 (181.1 um), the three groups at the 900 MHz block's
+       distances from the middle of the core
+
+The ring's pins span 50.1 um instead of 36.4 um, because release 1.2's
+order keeps 27 runs of 2 to 6 pins of one layer where the other layer met
+a strap, and in the narrow core those runs and the new strap gaps add up.
+The north and south edges shrink from 135.6 to 117.5 um, and the south edge
+carries the 272 ring outputs and the 115 other ports in 70.1 um. The beat's
+pins keep a band of the 900 MHz block's height, because the rotator's wires
+grow with the height over which the beat's lanes arrive.
+
+Ring, grid and clock
+~~~~~~~~~~~~~~~~~~~~
+
+Station 0 sits in the rows north of the queue stacks at 0.85 of the core
+height and station 1 south of them at 0.15, both clear of the payload bus.
+The bus plan gives each ring segment its length, layers and delay budget.
+The run from station 0 to station 1 grows from 138 to 160 um and keeps no
+repeater, because no row lies under it. Its inverter at station 0 drives
+the wire within the budget at SS.
+
+The power grid keeps its layers, widths, pitches, macro grid and M9 pins
+over the new core, so each rail has 10 M9 straps of 228 um instead of 12 of
+197 um, and each strap carries about a fifth more current. The drop check
+judges the block's share of 1.5% per rail as for the other levels. The
+clock pins stay on the south edge, and the tree reaches about 31 um further
+north, so the insertion delay grows. The port registers must still arrive
+within 5% of the period of their mean. Spare-cell clusters (about 1% of
+the cells) are placed as in the grade, and the hand-off lists them.
+
+The derivative is laid out by this checkout's flow scripts with its own
+settings (``flow/narrow.tcl``), its bus plan (``flow/bus_plan_narrow.json``)
+and the pin table. The grade's base layout is built by the same scripts,
+and make checks that its routed DEF keeps release 1.3's digest.
 
 Power and supply drop
 ---------------------

@@ -74,7 +74,7 @@ check-floorplan: $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt
 	  --floorplan $(FLOW_REPORTS)/floorplan.txt --chains $(FLOW_DIR)/scan_chains.txt --kit $(FLOW_HOME)/platforms/asap7
 
 # final views
-.PHONY: gds clock-report hold-report path-classes
+.PHONY: gds clock-report hold-report path-classes hazard-loop
 final: $(FLOW_DIR)/final.gds $(FLOW_REPORTS)/final.png
 gds: $(FLOW_DIR)/final.gds
 
@@ -114,6 +114,14 @@ clock-report:
 	$(FLOW_ENV) CLOCK_STAGE=$(CLOCK_STAGE) $(PNR) flow/clock_report.tcl >$(FLOW_LOGS)/clock_$(CLOCK_STAGE).log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/clock_$(CLOCK_STAGE).log; exit 1; }
 	@cat $(FLOW_REPORTS)/clock_$(CLOCK_STAGE).rpt
+
+# length of the hazard loop's worst paths at placement
+LOOP_STAGE ?= 7_place
+hazard-loop:
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	$(FLOW_ENV) LOOP_STAGE=$(LOOP_STAGE) $(PNR) flow/hazard_loop.tcl >$(FLOW_LOGS)/hazard_loop_$(LOOP_STAGE).log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/hazard_loop_$(LOOP_STAGE).log; exit 1; }
+	@grep '^FLOW hazard loop' $(FLOW_LOGS)/hazard_loop_$(LOOP_STAGE).log
 
 # worst setup slack by path class at SS; CLASS_STAGE=8_cts after the tree
 CLASS_STAGE ?= 7_place

@@ -96,6 +96,9 @@ set place_density     0.62
 set timing_setup_margin 10
 set west_hold_registers u_tlp_rx.pin_beat*
 set west_hold_room_sites 3
+# the hazard loop's worst paths at placement, no longer than release 1.2's
+set hazard_loop_paths 200
+set hazard_loop_max_um 211.5
 set tie_fanout        16
 
 # spare cells for metal-only ECOs, in clusters
