@@ -182,7 +182,7 @@ $(eval $(call synth_run,$(NARROW_SYNTH_DIR),$(STAMP_DIR)/narrow_synth.sha256,$(R
 narrow-synth: $(NARROW_SYNTH_NETLIST)
 
 narrow-place: $(NARROW_SYNTH_NETLIST)
-	$(NARROW_MAKE) place
+	$(NARROW_MAKE) place hazard-loop
 
 narrow-final: $(NARROW_SYNTH_NETLIST)
 	$(NARROW_MAKE) final

@@ -15,3 +15,6 @@ set payload_band      {0.720791 0.929663}
 set west_pin_band     {0.0859 0.9141}
 set east_pin_bands    {0.103 0.431 0.569 0.897}
 set pin_order_table   flow/pin_order_1.2.txt
+
+# spare cells: seven columns put one in the middle band, x 66.8 to 83.7
+set spare_columns     7

@@ -119,6 +119,8 @@ set spare_tie_master  TIELOx1_ASAP7_75t_L
 set spare_cluster_rows 2
 set spare_keepout     2.0
 set spare_max_move    5.0
+# a level may fix the number of grid columns, so that one falls in a band
+set spare_columns     {}
 
 # corners from the clock tree on, macros typical in both
 set fast_lib_files {}

@@ -166,6 +166,9 @@ set core_width [expr {[$core xMax] - [$core xMin]}]
 set core_height [expr {[$core yMax] - [$core yMin]}]
 set best {}
 for {set columns 1} {$core_width / $columns >= $cluster_width + 2 * $keepout} {incr columns} {
+  if {$spare_columns ne "" && $columns != $spare_columns} {
+    continue
+  }
   set pitch_x [expr {double($core_width) / $columns}]
   set first [expr {max(1, int(ceil($core_height / (1.25 * $pitch_x))))}]
   set last [expr {int(floor($core_height / (0.8 * $pitch_x)))}]
