@@ -199,8 +199,9 @@ Ring bus
 The ring's 256 data and 16 control bits enter on the north edge and leave on
 the south edge, in the same order and at the same x, over the queue-bank
 stacks. Even bits use M5 and odd bits M7, each at 0.192 um, on tracks that
-no supply strap covers, so that every ring wire is straight. The pins span
-x = 48.40 to 78.25 um.
+no supply strap covers, so that every ring wire is straight. The pin
+centres span x = 45.132 to 81.232 um (the integration notes' pin table of
+release 1.1's layout, which release 1.2 keeps).
 
 .. list-table::
    :header-rows: 1
@@ -413,8 +414,9 @@ on each side. Even bits use M5 and odd bits M7 as before.
      - none
      - 0.45 ns, what the 0.610 ns output budget leaves of the cycle
 
-The middle segment is 160 um, past the repeater rule's 150 um, and no row
-under it can hold a repeater. At the slow corner its M5 wire has about 3.1
+The middle segment is 160 um, past the repeater rule's 150 um. Most of it
+lies over the queue stacks; about 41 um of rows lie under it beyond the
+stacks' ends, but none is planned for a repeater. At the slow corner its M5 wire has about 3.1
 kOhm and 27 fF and its M7 wire about 2.0 kOhm and 24 fF, so its own delay
 is under 45 ps, and the INVx6 drives it with a slew well inside the library
 limit. The stations therefore stay at 0.85 and 0.15 of the height, clear of

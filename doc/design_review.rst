@@ -24,9 +24,17 @@ of the receiver and register bridge and the records of releases 1.2 and
 (the specification's and interface description's rules for the bit, the
 ECO section of ``doc/eco.rst`` and both patches) was then reviewed from
 the requirements and that plan only, with no flow run, which gave R1 to
-R5. Each fault is fixed in the specification or the plan, or its reason
-for no fix is given, and each row names the testbench run or flow run that
-covers it.
+R5. The plan of the narrow derivative (release 1.5, the architecture's
+section on the derivative for a narrow link column) was read against the
+requirements, the rest of the plan, the flow scripts and the records of
+releases 1.2 to 1.4, by reading and arithmetic with no flow run, which gave
+N1 and N2. The derivative's own plan (the specification's and the bus
+plan's sections "Narrow derivative", the level's settings and its first
+two runs' reports) was then reviewed by a reader who had written none of
+it, from the requirements, those sections and those reports only, which
+gave V1 to V4 (table at the end). Each fault is fixed in the specification
+or the plan, or its reason for no fix is given, and each row names the
+testbench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -558,3 +566,125 @@ covers it.
        register on their own; only the project's ``make eco-check`` names
        it in its checked copy.
      - sign-off ``equiv`` and ``rtl`` of the grade on the netlist as built
+
+Narrow derivative
+-----------------
+
+N1 and N2 come from the reading of the plan; V1 to V4 from the review of
+the derivative's own plan and its runs ``narrow-1`` and ``narrow-2``
+(``runs/place-narrow.rst``). The review found no failing case for the
+macro columns, the bands' densities against their fences, the ring's three
+segments or the outline's arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - N1
+     - high
+     - The ring pins of release 1.2 skip the tracks within 0.07 um of a
+       supply strap, M5 and M7 each on its own, so their order along the
+       edge is not bit order (31 runs in the ring pin table,
+       ``ring_in_data[9]`` west of ``[10]``). In the narrow core the queue
+       stacks move 6 to 28 um west while the core straps stay tied to the
+       core edge, the pattern repeats only every 43.2 um, and no shift in
+       that range gives release 1.2's order, so the frozen ``pin_order``
+       check against release 1.2's layout fails on the north and south
+       edges. Run ``narrow-1``, with the generic pin stage, failed it with
+       428 changes of order.
+     - The derivative's pin stage takes the order along each edge from
+       ``flow/pin_order_1.2.txt``, generated from release 1.2's routed DEF
+       by ``scripts/pin_order.py`` (``make pin-order``, checked against
+       that DEF by ``make pin-order-check``), keeps each pin's layer, puts
+       each pin on the first free track of its layer past the previous one
+       and gives each ring bit the same x on both edges. The grade keeps
+       its own pin code path.
+     - sign-off ``frozen`` (``ports``, ``pin_order``) of
+       ``crx_ingress_narrow`` against release 1.2's routed DEF (0 changes
+       on run ``narrow-2``); the grade's base DEF digest check in ``make
+       eco``
+   * - N2
+     - medium
+     - With only die area 27,250 to 27,900 um2 and aspect 1.995 to 2.005
+       held, and no outline in the frozen check (whose start has the 900
+       MHz outline), 27 outlines on the site and row grid pass, from
+       116.640 x 233.820 to 118.152 x 235.980 um, so an outline moved after
+       it was fixed would still be signed off. The window was also 45.4% to
+       46.6% utilization, not the stated half point.
+     - The outline is fixed: die 117.504 x 234.900 um, core 113.184 x
+       228.420 um with the 900 MHz block's margins (specification, Narrow
+       derivative, Outline). The limits hold die width, height and area to
+       it, and the floorplan check holds the die, the core and the aspect
+       to the level's settings.
+     - sign-off goals ``die_width_um``, ``die_height_um``,
+       ``die_area_um2`` and ``die_aspect`` of ``crx_ingress_narrow``;
+       ``make check-floorplan`` of the level (35 of 35 on run
+       ``narrow-2``)
+   * - V1
+     - high
+     - The plan gives the port-register skew no budget and the flow no
+       repair that can act on it. The tree reaches about 31 um further
+       north, and the flow's own measure of the skew among the registers
+       behind the ports, which counts the clock gates of the early egress
+       slices with the flip-flops, was 56.3 ps on run ``narrow-1`` and
+       62.0 ps on run ``narrow-2``, over the clock stage's 50 ps aim. Its
+       clock ECO moves late sinks only, and those gates hang on leaves fed
+       from a second-level buffer.
+     - No change of the tree so far. The limit is the specification's 5%
+       of the period (55.55 ps) on the registers behind the ports, which
+       the sign-off measures on flip-flops only: 39.6 ps at SS (1,848
+       registers) and 34.6 ps at TT on run ``narrow-2``. The flow's wider
+       measure stays over its aim, and this is listed as an open point in
+       the README.
+     - sign-off ``clocks`` of ``crx_ingress_narrow``; the flow's clock
+       report (``make clock-report``)
+   * - V2
+     - medium
+     - The spare clusters on the grade's grid spacing left the narrow
+       core's middle band, between the queue stacks and the payload stacks,
+       without a cluster, so an ECO there would have to reach across a
+       macro column for a spare; none of the fences holds a cluster
+       either.
+     - The spare stage takes a column count from the level's settings
+       (seven for the derivative, a 7 by 12 grid of 16.17 by 19.04 um);
+       run ``narrow-2`` placed 38 clusters on its 50 free points. The
+       fences still hold none, since their density bars
+       are the specification's; an ECO in a fence takes its spares from
+       the nearest cluster beside it.
+     - the flow's spare report of run ``narrow-2``; the spare list in the
+       hand-off
+   * - V3
+     - low
+     - The plan's bar on the hazard loop (no longer than release 1.2's
+       211.5 um) was a script that no target ran, so a placement that
+       broke it would pass.
+     - ``make narrow-place`` runs ``make hazard-loop`` after the
+       placement; the script was seen failing at a bar of 200 um on run
+       ``narrow-1`` (210.5 um).
+     - ``make hazard-loop`` in CI's ``narrow-place`` step (178.9 um on
+       run ``narrow-2``)
+   * - V4
+     - low
+     - The integration notes gave a top nothing of the derivative: its
+       outline, pins, M9 straps (ten a rail, 228.42 um long), the current a
+       strap carries and the contact rule over the taller die.
+     - The integration notes gain a section on the derivative with its
+       outline, origin grid, pin table, straps, drop and contact rule, and
+       what differs from the 900 MHz block.
+     - integration notes, Narrow derivative; its pin table from
+       ``scripts/pin_table.py`` on the level's routed DEF
+
+The review also noted four weaknesses that it did not count as faults.
+Two are mended in the text: the bus plan and the specification said that
+no row lies under the ring's middle segment, where about 41 um of rows do
+beyond the queue stacks' ends; and the bus plan gave the 900 MHz block's
+ring pin span as 48.40 to 78.25 um, where its routed layout has pin
+centres from 45.132 to 81.232 um. Two stay open: the flow's wire
+resistance and capacitance per layer are one set for every corner, not
+the slow corner's; and the densities planned for the bands differ from
+what the placer put in them, which no check compares.

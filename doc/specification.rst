@@ -351,7 +351,8 @@ Station 0 sits in the rows north of the queue stacks at 0.85 of the core
 height and station 1 south of them at 0.15, both clear of the payload bus.
 The bus plan gives each ring segment its length, layers and delay budget.
 The run from station 0 to station 1 grows from 138 to 160 um and keeps no
-repeater, because no row lies under it. Its inverter at station 0 drives
+repeater: most of it lies over the queue stacks, and its own delay at SS
+is under 45 ps. Its inverter at station 0 drives
 the wire within the budget at SS.
 
 The power grid keeps its layers, widths, pitches, macro grid and M9 pins
