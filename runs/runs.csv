@@ -49,3 +49,7 @@ signoff-9 crx_ingress,d7fb55a,whole sign-off,114.7,0,6.4,0,0,49215,12779
 signoff-9 crx_ingress_1ghz,d7fb55a,whole sign-off of the ECO at 1.000 ns,59.8,0,6.8,0,0,50852,12962
 release-1.4 crx_ingress,46d1c50,release sign-off,114.7,0,6.4,0,0,49215,12779
 release-1.4 crx_ingress_1ghz,46d1c50,release sign-off of the ECO at 1.000 ns,59.8,0,6.8,0,0,50852,12962
+narrow-1 crx_ingress_narrow,working tree before 768b600 (no pin order table),derivative to detailed route,131.9,0,10.0,0,0,,
+narrow-2 crx_ingress_narrow,7487596,derivative placement (flow's own timing),141.3,0,-7.5,,,51626,12540
+narrow-2 crx_ingress_narrow,7487596,derivative to detailed route,90.9,0,8.0,0,0,55033,
+signoff-10 crx_ingress_narrow,7487596,whole sign-off,100.0,0,7.2,0,0,49791,12906
