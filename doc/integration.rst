@@ -29,7 +29,12 @@ Two speed grades of the block are handed over: ``crx_ingress`` at
 hold the cell ``crx_ingress`` with the same ports, outline, pins, pin order,
 M9 straps and obstructions, so either takes the other's place at a top.
 Their differences are listed under Speed grades below. Unless a figure
-names the grade, it belongs to the 900 MHz block.
+names the grade, it belongs to the 900 MHz block. Release 1.5 adds a third
+level, ``crx_ingress_narrow``: the 900 MHz block laid out anew in an
+outline twice as tall as it is wide, for a narrower link column. It has
+the 900 MHz block's function, ports, edges and pin order, but its own
+outline, pin places, straps and timing models, so it does not take the
+other levels' place at a top (section Narrow derivative below).
 
 Release 1.2 drops and counts poisoned TLPs, with the new counter
 ``TLP_POISONED`` at offset 0x044, as the interface description gives under
@@ -641,6 +646,114 @@ MHz) or 1.0 mV (1.0 GHz) that the straps between contacts 25 um apart
 cost. A chip grid sized for the 900 MHz block must be checked again for
 the grade.
 
+Narrow derivative
+-----------------
+
+``crx_ingress_narrow`` is ``rtl/`` (release 1.2's function, ``CTRL[1]``
+reads 0) with the 900 MHz block's constraints of both modes, laid out in
+its own outline. Its figures come from run signoff-10 (commit 7487596),
+the run of record of release 1.5, as ``runs/signoff-10.rst`` gives them,
+and its pin table from ``scripts/pin_table.py`` on that run's routed DEF.
+
+What is the same as the 900 MHz block: the function and every cycle count
+at the pins, the clocks and modes, the port names, directions and budgets,
+the edge of every port and the order of the pins along each edge (the
+sign-off's frozen check found 0 changes of ports and of pin order against
+release 1.2's routed layout), each pin's layer, the ring's rule of the same
+layer and x on the north and south edges, the grid's layers, widths and
+pitches, the 43.2 um origin rule, the R0-only orientation, the M8
+obstruction and the scan chains' count.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``crx_ingress``
+     - ``crx_ingress_narrow``
+   * - die (the LEF abstract's size)
+     - 135.648 x 203.580 um
+     - 117.504 x 234.900 um
+   * - core, inside the die
+     - 131.328 x 197.100 um
+     - 113.184 x 228.420 um, the same margins (2.160 um west and east,
+       3.240 um north and south)
+   * - M9 straps a rail, their length
+     - 12, 197.1 um
+     - 10, 228.4 um
+   * - pin places
+     - release 1.1's
+     - new, in release 1.2's order on each edge (table below)
+   * - scan chains
+     - 1,183 to 1,216 flip-flops
+     - 1,188 to 1,190 flip-flops, in their own order (``scan_chains.txt``)
+   * - spare cells
+     - none
+     - 456 in 38 clusters of 12, with 76 tie cells, all free, in the
+       hand-off's spare list
+   * - views
+     - ``crx_ingress.*``
+     - ``crx_ingress_narrow.*``, holding the cell ``crx_ingress``
+
+The pins, from run signoff-10's routed DEF (positions are pin centres in
+um from the die's lower left corner):
+
+=====  ==============  ============  ====  ======  ===================
+Edge   Ports           Dir           Pins  Layers  Span (um)
+=====  ==============  ============  ====  ======  ===================
+west   ``tlp_*``       input/output  532   M4 M6   y 23.052 to 211.920
+east   ``ce_*``        input/output  751   M4 M6   y 26.940 to 208.016
+north  ``ring_in_*``   input         272   M5 M7   x 24.464 to 74.576
+south  ``scan_*``      input/output  18    M5 M7   x 4.524 to 7.952
+south  ``ahb_*``       input/output  93    M5 M7   x 7.980 to 22.764
+south  ``fab_rst_n``   input         1     M7      x 22.928
+south  ``fab_clk``     input         1     M5      x 23.052
+south  ``core_rst_n``  input         1     M7      x 23.248
+south  ``core_clk``    input         1     M5      x 23.388
+south  ``ring_out_*``  output        272   M5 M7   x 24.464 to 74.576
+=====  ==============  ============  ====  ======  ===================
+
+=======  ======  =====  ======  ==========  ==========  ===================  ================
+Pin      Use     Layer  Straps  Width (um)  Pitch (um)  First strap, x (um)  y (um)
+=======  ======  =====  ======  ==========  ==========  ===================  ================
+``VDD``  power   M9     10      1.6         10.8        9.960 to 11.560      3.231 to 231.669
+``VSS``  ground  M9     10      1.6         10.8        6.760 to 8.360       3.231 to 231.669
+=======  ======  =====  ======  ==========  ==========  ===================  ================
+
+The ring's bit-by-bit runs (69 of them, each layer skipping the
+tracks under the block's own straps) and every other pin are in
+``crx_ingress_narrow.pins.txt`` and ``crx_ingress_narrow.pins.csv`` of the
+hand-off. A top that connects the ring with straight wires above and below
+the block takes each bit's x from that list, not from the 900 MHz block's.
+
+What a top must know:
+
+* The ring enters and leaves 20.7 um further west (24.464 against 45.132
+  um for the first pin) and the west and east bands sit about 16 um
+  higher, so the link column's routing to the block is the 900 MHz
+  block's order at new places; none of the 900 MHz block's pin positions
+  holds.
+* The timing models, the abstract and the insertion delays are the
+  derivative's own (``crx_ingress_narrow_slow.lib`` and so on, made as for
+  the other levels, each corner in a session of its own). Its
+  ``core_clk`` tree reaches the taller core, so a top balances its tree to
+  the derivative's figures in the hand-off, not to the 900 MHz block's.
+  The sign-off measured the port-register skew of ``core_clk`` at 39.6 ps
+  (SS), 34.6 ps (TT) and 31.3 ps (FF), within 5% of the period.
+* Power and drop, as estimates from run signoff-10's power and drop
+  checks: 79.6 mW on the sustained workload (114 mA a rail at 0.70 V); the
+  block's own drop is 0.95% (6.7 mV) on VDD and 1.43% (10.0 mV) on VSS,
+  both worst near ring station 0 (x 49, y 196 um). Each of the ten straps of a rail
+  carries about 11.4 mA against 9.4 mA in the 900 MHz block, so the same
+  contact rule (every M9 strap of each rail at least every 25 um along
+  it) costs about 1.1 mV, scaled from the 900 MHz block's 0.9 mV. The
+  resistance from the chip's bumps to the block's M9 pins that keeps the
+  chip's share within 10.5 mV is then at most 82 mOhm.
+* The spare cells are laid as in the grade (section Speed grades), on a
+  grid of seven columns of 16.17 um by 12 rows of 19.04 um, and none is
+  used.
+
 Keep-outs and routing blockages
 -------------------------------
 
@@ -667,7 +780,11 @@ sources in ``MANIFEST.txt``. The 900 MHz block's views are made by release
 into ``build/handoff/crx_ingress`` in the same way. The table names the
 900 MHz block's files; the grade's carry ``crx_ingress_1ghz`` in place of
 ``crx_ingress`` (``crx_ingress_1ghz_slow.lib`` and so on), and every view
-of both holds the cell ``crx_ingress``.
+of both holds the cell ``crx_ingress``. ``make handoff-narrow`` makes the
+derivative's views from its routed database into ``build/narrow/views``
+and gathers them, with the same reports, its spare list and its pin list,
+into ``build/handoff/crx_ingress_narrow``; its files carry
+``crx_ingress_narrow``.
 
 .. list-table::
    :header-rows: 1
