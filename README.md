@@ -121,6 +121,15 @@ inside the fences.
 | 1.3 | `7a34357` | the 1.0 GHz grade `crx_ingress_1ghz` beside the 900 MHz block, from one RTL (release 1.2's patch folded into `rtl/`), signed off at 0.999 ns; spare cells; counter wrap bench; the 900 MHz block rebuilt from release 1.2's commit. A first build at `e6301fb`, laid out at 1.000 ns, was not signed off (the locked bench's `payload` run) and is superseded | `runs/release-1.3.rst`, `runs/signoff-8.rst`, `runs/place-1ghz.rst` |
 | 1.4 | `46d1c50` | `CTRL.DROP_TD` on the 1.0 GHz grade, as a metal-only ECO on release 1.3's layout of the grade using 7 of its spare cells; the grade judged at exactly 1.000 ns with a mended testbench copy; four planted faults in the grade's sign-off | `runs/release-1.4.rst`, `runs/signoff-9.rst`, `runs/eco-1ghz.rst` |
 
+Release 1.5 (the narrow derivative) is not yet made. A first `make -j 2
+release` from a clean clone of commit `7487596` (77 minutes) gave SIGNOFF
+PASS under `--release` for `crx_ingress` (30 checks) and
+`crx_ingress_1ghz` (31 checks), and for `crx_ingress_narrow` failed only
+its `record` check (29 passed), because `runs/signoff.csv` had no row of
+the derivative at that commit; its views and hand-off were made. The rows
+of run `signoff-10` were committed after it (`1afec63`), and the release
+is to be made again from a clean checkout of a later commit.
+
 Each release builds from a checkout of its own commit with `make release`,
 which rebuilds the layouts, runs the release sign-off of each level, the
 own checks, the views and the hand-off. Since release 1.3 the 900 MHz block
