@@ -457,10 +457,12 @@ reads zero.
 Every transfer other than IDLE or BUSY takes at least one wait state, so
 that only the ``ahb_hreadyout`` and ``ahb_hresp`` flip-flops see the
 address-phase decode. ``ID`` answers after one wait state. A core register
-access takes wait states until the crossing completes: five for a single
-access, eight for one that follows another at once, because the previous
-request and acknowledge must first return to zero, and eleven or twelve
-for the first access after a fabric reset. ``ahb_hrdata`` is valid in the
+access takes wait states until the crossing completes. At the rated clocks
+these are five or six for a single access, seven or eight for one that
+follows another at once, because the previous request and acknowledge must
+first return to zero, and eleven or twelve for an access in the first
+cycle after a fabric reset, depending on the phase of the two clocks.
+``ahb_hrdata`` is valid in the
 cycle in which ``ahb_hreadyout`` is high. A credit write is clamped from
 its field [5:0], so a write of 0x40 sets the limit to 1. A write to
 ``STATUS`` is ignored with an OKAY response.
