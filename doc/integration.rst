@@ -292,8 +292,9 @@ specification. In the table, E1 is the first ``core_clk`` edge that samples
    * - fabric
      - the AHB slave is reset at once, with ``ahb_hreadyout`` high and
        ``ahb_hresp`` OKAY, and the core domain runs on
-     - no crossing starts for seven ``fab_clk`` cycles from the reset's own
-       cycle, and an access meanwhile gets wait states and then completes
+     - no crossing starts until the acknowledge has been seen low in seven
+       ``fab_clk`` cycles from the reset's own cycle, and an access
+       meanwhile gets wait states and then completes
    * - ring stations
      - no reset, data passes in every state
      - no reset

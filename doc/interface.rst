@@ -460,7 +460,7 @@ address-phase decode. ``ID`` answers after one wait state. A core register
 access takes wait states until the crossing completes. At the rated clocks
 these are five or six for a single access, seven or eight for one that
 follows another at once, because the previous request and acknowledge must
-first return to zero, and eleven or twelve for an access in the first
+first return to zero, and eleven to thirteen for an access in the first
 cycle after a fabric reset, depending on the phase of the two clocks.
 ``ahb_hrdata`` is valid in the
 cycle in which ``ahb_hreadyout`` is high. A credit write is clamped from

@@ -937,8 +937,8 @@ Fabric domain
 is high and ``ahb_hresp`` is OKAY during reset. The core domain runs on with
 its last configuration. A crossing under way when ``fab_rst_n`` falls runs to
 its end on the core side with its own address and data. After the reset the
-slave starts no crossing for seven fabric cycles, counted from the reset's
-own cycle, during which the acknowledge must be seen low. That drains a
+slave starts no crossing until it has seen the acknowledge low in seven
+fabric cycles, counted from the reset's own cycle. That drains a
 request caught in the core synchronizer and its acknowledge, which take at
 most five core cycles and the fabric synchronizer, as long as ``core_clk``
 is no slower than ``fab_clk``. An access to a core register in the
