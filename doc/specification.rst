@@ -815,7 +815,8 @@ head with ``k`` valid heads ahead of it is released only when at least
 specified. Each released head gets its entry in the release cycle, so the
 next cycle's check sees it, and its header is loaded into its east buffer
 at the same edge. ``HAZARD_WAITS`` counts once for each cycle in which some
-head has an address match and no other reason to wait.
+head has an address match, with a valid entry or with a head that comes
+first, and no other reason to wait.
 
 A credit write reaches the release logic, and ``STATUS`` follows the table,
 one cycle late.
