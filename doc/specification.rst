@@ -751,8 +751,9 @@ payload included.
 The parser moves only while every class queue has room for twelve more
 headers and every payload region has two free slots, because up to three
 parser cycles of messages are in flight between that decision and the
-enqueue. A class therefore stops the west input once it holds more than
-its capacity less twelve headers, and a region once it holds 63 payloads.
+enqueue. A class therefore stops the west input once its banks and head
+buffer hold more than 248 headers (their 260 places less twelve), and a
+region once it holds 63 payloads.
 A full class or region stops the input for every class, because the input
 is shared.
 
@@ -761,8 +762,8 @@ Header queues
 
 Each class has a queue of four 64-word banks, with entry ``k`` of the queue
 in bank ``k mod 4``, so that up to four headers of one class are written in
-one cycle. One header a cycle is read. A head buffer of at least three
-headers in flip-flops sits in front of the banks, so that one header a cycle
+one cycle. One header a cycle is read. A head buffer of four headers in
+flip-flops sits in front of the banks, so that one header a cycle
 leaves despite the two-cycle read of a bank, and a header that finds the
 queue empty goes straight into the head buffer. Order within a class is
 arrival order.
