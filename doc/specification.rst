@@ -926,7 +926,10 @@ then reads 0x1 on both grades, so on the 1.0 GHz grade a core reset clears
 digest was not checked, or write ``CTRL`` again, before traffic resumes
 after a core reset. A fabric reset leaves ``CTRL`` as it is. While the core
 domain is in reset, an AHB access to a core register ends with an ERROR
-response. After reset, beats are dropped without a count until the next
+response. The fabric side sees the core leave reset at the second
+``fab_clk`` edge after edge E4, and an access to a core register whose
+address phase is sampled at or before that edge also ends with ERROR.
+After reset, beats are dropped without a count until the next
 ``tlp_sop``. ``ce_online`` is low from edge E3 and high again after edge E5.
 The engine must drop all entries of this ingress when ``ce_online`` falls,
 because none of them will be retired into a table that has been cleared.
